@@ -31,6 +31,11 @@ if {[info exists scan_enable]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# fanout
+# repair splits every net above 32 loads, since a select net of 86 loads in the counter pipeline
+# read 15% over the slew limit once extracted
+set_max_fanout 32 [current_design]
+
 # port budgets
 # every input is registered at the pins and every output comes from a register, so the top's spine
 # takes about 63% of the cycle each way and the partition's pin registers the rest

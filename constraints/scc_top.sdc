@@ -32,6 +32,11 @@ if {[info exists scan_enable]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# fanout
+# repair splits every net above 32 loads, since a select net of 86 loads in the counter pipeline
+# read 15% over the slew limit once extracted
+set_max_fanout 32 [current_design]
+
 set core_outside [at_mean_arrival core_clk]
 set mgmt_outside [at_mean_arrival mgmt_clk]
 

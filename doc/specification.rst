@@ -71,8 +71,8 @@ A core reset alone (``core_rst_n`` low, ``mgmt_rst_n`` high) acts as follows.
 - A QDR write burst whose beat 0 has gone out sends its beat 1. The beat 1 path in ``scc_qdr_port`` ignores the reset for this reason, and the pending list's head registers, which supply the address and data, have no reset. No ``retire_valid`` is sent for that burst, because the partition has lost its in-flight list and the top holds ``retire_valid`` in reset.
 - No QDR request is made until the partition of the frame has ended initialization. Initialization takes 128 cycles after release, and the longest read returns its beat 1 at most 113 cycles after its request (see `QDR controller`_), so all read data of requests made before the reset arrives while the read-data tracker, reset to no outstanding read, still discards it.
 - The QDR contents are not touched.
-- A configuration command keeps its request up on the mgmt side until the core acknowledges it. A command that the core had not finished, whether still in the crossing or already in ``scc_cfg_exec`` and the write-back engine, is lost in the core domain and taken again from the crossing after the reset. It runs from the start once every partition has ended initialization and returns its one reply. A clear can therefore make a second QDR read and zero write.
-- A command that had finished keeps its acknowledge and reply data through the reset while the mgmt side is out of reset. It is not run again, and its reply is sent with the data of the finished run.
+- A configuration command keeps its request up on the mgmt side until the core acknowledges it. A command that the core had not finished, whether still in the crossing or already in ``scc_cfg_exec`` and the write-back engine, is lost in the core domain and taken again from the crossing after the reset. It runs from the start once every partition has ended initialization and returns its one reply. A clear can therefore make a second QDR read, but the first gets no write.
+- A command that had finished keeps its acknowledge and reply data through the reset while the mgmt side is out of reset. It is not run again, and its reply is sent with the data of the finished run. A command that ends in the first cycle of the reset, before the reset has reached ``scc_cfg_exec``, is acknowledged as well, because a clear whose zero write has started must not write it again.
 
 A mgmt reset alone (``mgmt_rst_n`` low, ``core_rst_n`` high) acts as follows.
 
@@ -248,7 +248,7 @@ The scan target is the highest class whose summary has a bit set, and within it 
 
 A set found in the scanned class is a candidate unless it is in the in-flight list, its flush or clear arrives in the same cycle, or it is already nominee or successor. No candidate is taken in a cycle in which a flush or clear takes the nominee or the successor, a retired set is offered, or a held set changes class. Every found set outside the in-flight list that is not taken sets its summary bit again, so a set passed over is found by a later scan. A found set that is already held sets no bit, except in a cycle with a flush or clear of the nominee or successor or with an offer. A set found in flight never sets a bit, so the scan never returns to a group for a set in flight, and sets of lower classes are nominated meanwhile. A stale summary bit costs one empty scan of eight cycles and never blocks nomination.
 
-No scan starts while a nominee and a successor are held and no class above the successor's is occupied, because nothing it found could displace them.
+The target starts no scan while a nominee and a successor are held and no class above the successor's is occupied, because nothing it found could displace them. The bitmap read port then sweeps instead. The sweep steps down through the classes, one class per cycle while it finds no set bit, and scans each group of the class whose bit is set, through the same candidate logic. A set that moved up a class leaves its old bit set, so without the sweep the classes below the pair collect stale bits, and once the pair has been flushed the scan would pass through them at 8 cycles each before it reached a set. The target keeps its own round-robin group, so the sweep does not change the order in which it visits the groups of a class. A target scan waits for a sweep scan that has started, which delays it by at most 7 cycles.
 
 Nominee and successor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -517,9 +517,9 @@ In the first placement runs the top's die is 492.36 um x 246.18 um. The channels
 Clocking
 --------
 
-``core_clk`` is built as a separate tree at each level from LVT buffers and inverters of whole drive only. The kit setup takes fractional-drive cells out of use altogether, which keeps them off clock nets and port registers. The register files' clock pins are taken off the clock before the tree is built, and afterwards each is connected to the nearest leaf of the register tree. The macros are thus clocked with the flops around them, and not ahead of them on a tree of their own.
+``core_clk`` is built as a separate tree at each level from LVT buffers and inverters of whole drive only. The kit setup takes fractional-drive cells out of use altogether, which keeps them off clock nets and port registers. The register files' clock pins are taken off the clock before the tree is built, and afterwards each pin gets a BUFx6f of its own beside it, fed from the nearest leaf of the register tree. The macros are thus clocked with the flops around them, and not ahead of them on a tree of their own. A pin carries 25 fF, so two pins on one leaf broke the clock slew limit, and one buffer for both pins of a register file drew enough current to overload the via stacks of its rail segment. Buffers closer than 6 um are therefore moved two rail pitches apart.
 
-Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
+Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. The view session also writes the mean clock latency of the partition's registers at each corner. The tree builder aims a partition's clock pin at the partition's latest register, which is a register-file clock pin behind its own buffer, and that left the partition's registers on average about 80 ps ahead of the top's. After the tree is built, each partition's clock pin is therefore delayed by LVT clock buffers until the pin's latency plus the partition's mean register latency meets the mean latency of the top's ``core_clk`` registers at the slow corner. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
 
 Power grid and IR drop
 ----------------------
@@ -534,7 +534,7 @@ Power grid and IR drop
      - rails on every row
      - rails on every row
    * - M5
-     - straps, 5.4 um pitch, crossing the register files' M4 supply bars
+     - straps, 2.7 um pitch, crossing the register files' M4 supply bars
      - straps, 5.4 um pitch
    * - M6
      - straps, 5.4 um pitch, the partition's supply pins
@@ -546,12 +546,14 @@ Power grid and IR drop
      - not used
      - mesh, 32 um pitch, fed at the bumps, the top's supply pins on M9
 
-The top's own cells get the same rails and straps as the partition's, so a cell sees the same grid at both levels. Because the partition's grid hangs from the top's, the two drops add on the way to any cell in a partition. The static IR-drop limit of 2.5% per rail is therefore split into 0.5% within the partition and 2.0% within the top. Each register file is taken at 1.5 mW, which makes 13.5 mW per partition and 108 mW for the 72 macros. The logic power comes from the activity of the testbench's workload run. Because the register files are abstract models, every IR-drop figure is an estimate.
+The top's own cells get the same rails and straps as the partition's, so a cell sees the same grid at both levels. Because the partition's grid hangs from the top's, the two drops add on the way to any cell in a partition. The static IR-drop limit of 2.5% per rail is therefore split into 0.5% within the partition and 2.0% within the top. Each register file is taken at 1.5 mW, which makes 13.5 mW per partition and 108 mW for the 72 macros. The kit's view of the register file carries power tables of its own (about 5 mW at the workload, nearly all on its two clock pins), so sign-off reads a copy of that view with its power groups removed, written by ``flow/kit/register_file_lib.py``, and adds the 1.5 mW to each instance. Timing in the copy is unchanged. The logic power comes from the activity of the testbench's workload run. Because the register files are abstract models, every IR-drop figure is an estimate.
+
+Each rail reaches M5 through a single stack of vias, and each register file's M4 supply bars meet M5 only where a strap crosses them. With straps 5.4 um apart, a channel between two register files held one strap, and the clock buffers of two register files on one row segment beside it dropped 5 mV. The partition's M5 straps therefore stand 2.7 um apart.
 
 Scan
 ----
 
-Flops are swapped for scan flops at the floorplan stage, and the chains are stitched after global placement by the project's own scripts. Each partition has one ``core_clk`` chain. Chain 0 of the top runs through the top's own ``core_clk`` registers and the eight partition chains, and chain 1 through the ``mgmt_clk`` registers. The RTL ties the scan outputs to zero until the stitch connects them. In the functional mode ``scan_en`` is held at 0.
+Flops are swapped for scan flops at the floorplan stage, and the chains are stitched after global placement by the project's own scripts. A chain snakes through the placed flops in bands, and the flops behind one clock gate stay together in it, because a hop between two gated branches carries their skew into its hold check. Each partition has one ``core_clk`` chain. Chain 0 of the top runs through the top's own ``core_clk`` registers and the eight partition chains, and chain 1 through the ``mgmt_clk`` registers. The RTL ties the scan outputs to zero until the stitch connects them. In the functional mode ``scan_en`` is held at 0.
 
 Verification
 ------------

@@ -11,10 +11,15 @@ PARTITION_WORK = $(CURDIR)/build/scc_partition
 PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/scc_partition/base
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scc_partition/config.mk WORK_HOME=$(PARTITION_WORK)
 
-.PHONY: kit partition partition-synth partition-floorplan partition-place partition-cts partition-report partition-check
+.PHONY: kit partition partition-synth partition-floorplan partition-place partition-cts partition-route partition-report partition-check
 
 # kit setup
-kit: flow/kit/dont_use.txt flow/kit/clock_cells.txt
+REGISTER_FILE_LIB = build/kit/fakeregfile_128x64.lib
+kit: flow/kit/dont_use.txt flow/kit/clock_cells.txt $(REGISTER_FILE_LIB)
+
+$(REGISTER_FILE_LIB): flow/kit/register_file_lib.py
+	mkdir -p build/kit
+	python3 flow/kit/register_file_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 flow/kit/dont_use.txt flow/kit/clock_cells.txt &: flow/kit/cells.tcl
 	mkdir -p build/kit
@@ -48,3 +53,7 @@ CHECK_ODB ?= $(PARTITION_RESULTS)/3_place.odb
 partition-check:
 	@$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_floorplan.tcl \
 		CHECK_ODB=$(abspath $(CHECK_ODB)) RUN_LOG_NAME_STEM=check_floorplan
+
+# routing and the final database, from the clock tree on
+partition-route: kit
+	@$(PARTITION_FLOW) do-route do-finish do-gds

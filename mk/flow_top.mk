@@ -8,13 +8,14 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -
 	NUM_CORES=4 DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	DESIGN_CONFIG=$(CURDIR)/flow/scc_top/config.mk WORK_HOME=$(TOP_WORK)
 
-.PHONY: partition-abstract top top-synth top-floorplan top-place top-report top-check top-early
+.PHONY: partition-abstract top top-synth top-floorplan top-place top-cts top-route top-report top-check top-early top-bumps
 
 # partition views
 # each corner is written in a session of its own, from the partition's constraints less
 # set_driving_cell, which would otherwise be counted into every arc
 # PARTITION_STAGE = 3_place gives a placed abstract without a clock tree
-PARTITION_STAGE ?= 3_place
+PARTITION_STAGE ?= 6_final
+VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_RESULTS)/6_final.spef)
 PARTITION_SDC ?= $(CURDIR)/constraints/scc_partition.sdc
 VIEW_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 DONT_USE_CELLS="$(KIT_DONT_USE)" \
@@ -24,7 +25,7 @@ partition-abstract: kit
 	grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(VIEW_DIR)/scc_partition_view.sdc
 	for corner in slow fast typical; do \
 		$(VIEW_FLOW) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LOG_DIR=$(VIEW_DIR)/logs RUN_LOG_NAME_STEM=view_$$corner \
-			VIEW_ODB=$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb VIEW_SDC=$(VIEW_DIR)/scc_partition_view.sdc \
+			VIEW_ODB=$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR)/scc_partition_view.sdc \
 			VIEW_DIR=$(VIEW_DIR) RUN_SCRIPT=$(CURDIR)/flow/scc_top/partition_view.tcl || exit 1; \
 	done
 
@@ -48,6 +49,13 @@ top-place: kit
 	@$(TOP_FLOW) do-place
 	$(top_report)
 
+# clock tree, routing and the final database
+top-cts: kit
+	@$(TOP_FLOW) do-cts
+
+top-route: kit
+	@$(TOP_FLOW) do-route do-finish do-gds
+
 top-report:
 	$(top_report)
 
@@ -59,3 +67,8 @@ top-check:
 
 top-early:
 	signoff run signoff/scc_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+
+# supply bumps as sign-off's power sources, generated from the top's floorplan and committed
+top-bumps:
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/scc_top.bumps.toml \
+		openroad -no_init -no_splash -exit flow/scc_top/bumps.tcl

@@ -1,4 +1,4 @@
-include = "signoff/scc_partition.limits.toml"
+include = ["signoff/scc_partition.limits.toml", "signoff/scc_partition.coverage.toml"]
 design = "designs/scc_partition.json"
 
 [files]
@@ -17,7 +17,7 @@ sdc = ["constraints/scc_partition_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib = "build/kit/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -54,7 +54,9 @@ export CTS_BUF_LIST = $(shell grep -E '^BUFx(4|8|12f|16f)_' $(KIT_DIR)/clock_cel
 export CTS_BUF_DISTANCE = 60
 
 # global route
+# repair leaves 15% of the slew limit spare, since extraction read a few nets 4% slower than the estimate
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
+export SLEW_MARGIN = 15
 
 # finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -6,10 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
 # M1 and M2 rails on every row, M5 and M6 straps, and the block's supply pins on M6
+# each rail reaches M5 through one via stack, and each register-file supply bar meets M5 only
+# where a strap crosses it, so the M5 straps stand 2.7 um apart to keep the static drop in budget
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

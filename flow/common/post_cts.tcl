@@ -18,24 +18,14 @@ foreach net [$block getNets] {
         }
     }
 }
-# each register file gets a clock buffer of its own beside its clock pins, fed from the nearest leaf
-# the macros' clock pins carry 25 fF each, and several of them on one leaf broke the clock slew limit
+# each register-file clock pin gets a clock buffer of its own beside it, fed from the nearest leaf
+# the pins carry 25 fF each, and several of them on one leaf broke the clock slew limit. A buffer
+# draws about 30 uA into its load, which a rail segment's via stacks carry only one at a time.
 set db [ord::get_db]
-set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set macro_pins [dict create]
+set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
+set placed {}
 foreach {iterm old} $::macro_clock_pins {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $macro_pins {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    set x [expr {$x / [llength $iterms]}]
-    set y [expr {$y / [llength $iterms]}]
+    lassign [$iterm getAvgXY] found x y
 
     set best ""
     set distance inf
@@ -47,6 +37,7 @@ dict for {name iterms} $macro_pins {
             set best $net
         }
     }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {$best eq ""} {
         error "post cts: no register leaf for $name"
     }
@@ -57,14 +48,27 @@ dict for {name iterms} $macro_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
+    $iterm connect $net
+
+    # a buffer within 6 um of another moves two rail pitches down
+    set crowded 1
+    while {$crowded} {
+        set crowded 0
+        foreach other $placed {
+            lassign $other other_x other_y
+            if {abs($other_x - $x) < 6000 && abs($other_y - $y) < 1000} {
+                set crowded 1
+                set y [expr {$y - 1080}]
+                break
+            }
+        }
     }
+    lappend placed [list $x $y]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
 global_connect
-puts "post cts: [dict size $macro_pins] register files clocked through buffers of their own"
+puts "post cts: [llength $placed] register-file clock pins clocked through buffers of their own"
 
 # port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
@@ -72,9 +76,40 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# hardened blocks' clocks
+# the tree builder aims a block's clock pin at its latest register, which leaves the block's registers
+# on average well ahead of the top's. Each block's clock pin is therefore delayed by clock buffers
+# until its pin latency plus the block's mean register latency meets the top's mean at the slow corner.
+if {[env_var_exists_and_non_empty BLOCK_LATENCY_FILE]} {
+    set stream [open $::env(BLOCK_LATENCY_FILE)]
+    set block_latency [string trim [read $stream]]
+    close $stream
+    set target [mean_clock_arrival core_clk slow]
+    foreach inst [get_cells -filter "ref_name == $::env(BLOCK_MASTER)" *] {
+        set name [get_full_name $inst]
+        set pin [get_pins $name/core_clk]
+        set added 0
+        while {1} {
+            set arrival [get_property $pin arrival_max_rise]
+            set short [expr {$target - $arrival - $block_latency}]
+            if {$short < 10 || $added == 8} break
+            set location [[[ord::get_db_block] findITerm $name/core_clk] getAvgXY]
+            set label [regsub -all {[^A-Za-z0-9]+} $name _]
+            insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins $pin \
+                -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
+                -buffer_name clkbuf_block_${label}_$added -net_name clknet_block_${label}_$added
+            incr added
+            estimate_parasitics -placement
+        }
+        puts [format "post cts: %s clock pin at %.1f ps with %d buffers, registers at %.1f against %.1f" \
+            $name $arrival $added [expr {$arrival + $block_latency}] $target]
+    }
+}
+
 set ::env(SETUP_SLACK_MARGIN) $::setup_margin(cts)
 set ::env(HOLD_SLACK_MARGIN) $::hold_margin
-repair_timing_helper
+# every scan hop needs a hold buffer at this margin, more than the default share of buffers allows
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

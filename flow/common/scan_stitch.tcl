@@ -42,7 +42,10 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
     set band [expr {max(1.0, 2.0 * sqrt($width * $height / [llength $members]))}]
 
     # falling-edge flops go last, so that no lockup latch is needed
+    # the flops behind one clock gate stay together, since a hop between two gated branches
+    # carries their skew into its hold check; the groups follow one another by their centres
     set keyed {}
+    set centres [dict create]
     foreach element $members {
         set inst [lindex $element 0]
         set box [$inst getBBox]
@@ -51,15 +54,36 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
         set row [expr {int($y / $band)}]
         set falling [string match SDFL* [scan::master_name $inst]]
         set key [expr {$row % 2 ? $width - $x : $x}]
-        lappend keyed [list $falling $row $key $element]
+        set gate [scan::clock_gate [$inst findITerm [expr {[scan::is_scan_flop $inst] ? "CLK" : $clock}]]]
+        dict lappend centres $gate [list $x $y]
+        lappend keyed [list $falling $gate $row $key $element]
     }
-    set ordered [lsort -real -index 2 $keyed]
+    set group_rank [dict create]
+    set ranked {}
+    dict for {gate points} $centres {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set x [expr {$sum_x / [llength $points]}]
+        set row [expr {int($sum_y / [llength $points] / $band)}]
+        lappend ranked [list $gate $row [expr {$row % 2 ? $width - $x : $x}]]
+    }
+    set index 0
+    foreach item [lsort -integer -index 1 [lsort -real -index 2 $ranked]] {
+        dict set group_rank [lindex $item 0] [incr index]
+    }
+    set keyed [lmap item $keyed { lreplace $item 1 1 [dict get $group_rank [lindex $item 1]] }]
+    set ordered [lsort -real -index 3 $keyed]
+    set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
     set previous [scan::port_net $block $scan_in]
     foreach item $ordered {
-        lassign [lindex $item 3] inst in_pin out_pin enable_pin
+        lassign [lindex $item 4] inst in_pin out_pin enable_pin
         set si [$inst findITerm $in_pin]
         if {[$si getNet] ne "NULL"} {
             $si disconnect

@@ -64,6 +64,25 @@ namespace eval scan {
         return ""
     }
 
+    # the clock gate that a clock pin hangs from, through buffers and inverters, or "" for none
+    proc clock_gate {iterm} {
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set source [driver [$iterm getNet]]
+            if {$source eq "NULL"} {
+                return ""
+            }
+            set inst [$source getInst]
+            if {[string match ICG* [master_name $inst]]} {
+                return [$inst getName]
+            }
+            if {![regexp {^(BUF|INV|HB)} [master_name $inst]]} {
+                return ""
+            }
+            set iterm [$inst findITerm A]
+        }
+        return ""
+    }
+
     # a flop whose D comes, through buffers and inverters only, from a register of another clock:
     # the first stage of a synchronizer, which stays out of every chain
     proc is_sync_first_stage {inst} {

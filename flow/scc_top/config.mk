@@ -39,6 +39,12 @@ export CONFIGURATION_WIDTH_UM = 60
 export PDN_TCL = $(REPO_ROOT)/flow/scc_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# clock tree
+# the partitions' clock pins are delayed until their registers meet the top's mean latency
+export BLOCK_MASTER = scc_partition
+export BLOCK_LATENCY_FILE = $(PARTITION_VIEWS)/scc_partition_slow.latency
+export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_top/pins.tcl
 export PLACE_DENSITY = 0.45
