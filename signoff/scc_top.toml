@@ -55,3 +55,35 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request", "u_crossing.acknowledge", "u_crossing.mgmt_alive", "u_crossing.core_alive"]
+reason = "the configuration handshake: request and acknowledge are four-phase levels, and each side's alive flag is a level that changes only at a reset, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_sync_n"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset.meta", "u_mgmt_reset.rst_sync_n"]
+modes = ["func"]
+reason = "mgmt_rst_n is asserted asynchronously and released through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.request_opcode", "u_crossing.request_flip", "u_crossing.request_double", "u_crossing.request_arg"]
+to = ["u_crossing.cmd_opcode", "u_crossing.cmd_flip", "u_crossing.cmd_double", "u_crossing.cmd_arg"]
+reason = "the command is held while the request is raised and is captured in the core domain only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.payload"]
+to = ["u_responder.cfg_out_data"]
+reason = "the result is held from the acknowledge until the request falls and is read in the mgmt domain only once the synchronised acknowledge is seen"
