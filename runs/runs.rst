@@ -24,6 +24,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - 0
      - 0
      - 4,114 um2, 54%
+   * - `partition grid and register-file clock buffers <2026-12-20-scc_partition-grid.rst>`_
+     - partition
+     - sign-off, FAIL (rtl after an RTL change, record)
+     - +165.6 ps
+     - 0
+     - +23.4 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `partition with buffered register-file clocks <2026-12-20-scc_partition-signoff-2.rst>`_
      - partition
      - sign-off, FAIL (ir, record)
