@@ -67,11 +67,13 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=commands",
-      "+test=ecc",
+      "+test=ecc_saturation",
       "+test=host_polling",
       "+test=short_events",
       "+test=flush_frames",
-      "+test=flush_order"
+      "+test=flush_order",
+      "+test=crowd",
+      "+test=command_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - Asynchronous, active low. Synchronized inside the block to ``mgmt_clk``.
 
-Both resets must be asserted together at power-up, for at least four cycles of the slower clock. Either reset can later be asserted alone. The effect of each is given under `Resets`_.
+Both resets must be asserted together at power-up, for at least four cycles of the slower clock. Whatever state the registers power up in, no command is run and no response is sent until a command word is taken after the resets. Either reset can later be asserted alone. The effect of each is given under `Resets`_.
 
 Event ports
 -----------
@@ -318,9 +318,13 @@ A core reset alone (``core_rst_n`` low while ``mgmt_rst_n`` is high):
    * - waiting in the crossing, not yet taken by the core
      - Held, run once after initialization ends, one response.
    * - taken by the core and not finished (in the core's command engine, waiting for a frame or for its QDR write)
-     - Lost in the core domain. The request is still up, so the command is taken again and run from the start after initialization ends, with one response from that run. A clear can issue a second QDR read and zero write, and a partial read returns the partial as it stands after the reset.
+     - Lost in the core domain. The request is still up, so the command is taken again and run from the start after initialization ends, with one response from that run. A partial read returns the partial as it stands then. A clear can issue a second QDR read, but the read issued before the reset gets no write, so the clear writes zero to the QDR copy exactly once.
    * - finished, response not yet sent
      - Not run again. The core holds its acknowledge and reply data through the reset, so the response carries the data of the finished run. The response to ``CFG_ENABLE`` then shows the mask it set, although the reset has returned the mask to 0xFF.
+
+A command is finished when its result is complete in the core: ``CFG_READ`` when its partial has returned from the partition, ``CFG_CLEAR`` when beat 0 of its zero write has gone out, ``CFG_INJECT`` when it has been sent to its partition, and ``CFG_ENABLE`` and ``CFG_STATUS`` one cycle after they are taken. A command that finishes in the cycle in which the reset takes effect counts as finished.
+
+A response whose command was not finished is sent after initialization ends, within the response times below counted from the 133rd ``core_clk`` edge after ``core_rst_n`` rises. A core reset therefore delays a response by as long as it is held plus initialization, and never loses it. Whether a command caught by a core reset finished before it can be told from the ports only by when its response arrives.
 
 A mgmt reset alone:
 

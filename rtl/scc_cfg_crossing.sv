@@ -126,11 +126,14 @@ module scc_cfg_crossing
     end
   end
 
+  // a command can end in the first cycle of a core reset, before the reset
+  // has reached the command engine. it is acknowledged then too, because a
+  // clear whose zero write has gone out must not run again.
   always_ff @(posedge core_clk) begin
     if (!request_core) begin
       acknowledge <= 1'b0;
     end else if (!core_rst_n) begin
-      acknowledge <= acknowledge && mgmt_alive_core;
+      acknowledge <= (acknowledge || done) && mgmt_alive_core;
     end else if (done) begin
       acknowledge <= 1'b1;
     end

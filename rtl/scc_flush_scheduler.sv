@@ -59,6 +59,7 @@ module scc_flush_scheduler
   logic [CLASS_W-1:0] target_class;
   logic [3:0] target_group;
   logic scan_wanted;
+  logic [3:0] round_group;
 
   always_comb begin
     next_class = '0;
@@ -70,7 +71,7 @@ module scc_flush_scheduler
     end
   end
 
-  assign groups_after = occupied_groups & ~((16'd2 << scan_group) - 16'd1);
+  assign groups_after = occupied_groups & ~((16'd2 << round_group) - 16'd1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,18 +98,59 @@ module scc_flush_scheduler
 
   assign scan_last = !scan_busy | (scan_word == 3'd7);
 
+  // stale bit sweep
+  // a set that moves up a class leaves its old summary bit set, and the classes below the pair collect such bits
+  // until they become the highest. While the target wants no scan, the port scans the set bits class by class
+  // from the top down instead, so that the nominations after the pair do not wait for empty scans.
+  logic [CLASS_W-1:0] sweep_class;
+  logic [GROUPS-1:0] sweep_left;
+  logic [GROUPS-1:0] sweep_groups;
+  logic sweep_any;
+  logic [3:0] sweep_group;
+  logic sweep_start;
+
+  assign sweep_groups = summary[sweep_class] & sweep_left;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_any <= 1'b0;
+      sweep_class <= '1;
+      sweep_left <= '1;
+    end else begin
+      sweep_any <= |sweep_groups;
+      if (sweep_start) begin
+        sweep_left[sweep_group] <= 1'b0;
+      end else if (!(|sweep_groups)) begin
+        sweep_class <= sweep_class - 1'b1;
+        sweep_left <= '1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_group <= lowest_index(sweep_groups);
+  end
+
+  assign sweep_start = scan_last & !scan_wanted & sweep_any;
+
+  // next scan, the target's before the sweep's
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_busy <= 1'b0;
       scan_class <= '0;
       scan_group <= '0;
       scan_word <= '0;
+      round_group <= '0;
     end else if (scan_last) begin
-      scan_busy <= scan_wanted;
+      scan_busy <= scan_wanted | sweep_any;
       scan_word <= '0;
       if (scan_wanted) begin
         scan_class <= target_class;
         scan_group <= target_group;
+        round_group <= target_group;
+      end else if (sweep_any) begin
+        scan_class <= sweep_class;
+        scan_group <= sweep_group;
       end
     end else begin
       scan_word <= scan_word + 3'd1;

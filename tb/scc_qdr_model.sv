@@ -49,6 +49,28 @@ module scc_qdr_model (
   logic [143:0] burst_beat0;
   int writes = 0;
 
+  // +qdr_latency=N, or +qdr_latency_min and +qdr_latency_max, override the test's range for every read.
+  // Values below 4 break the contract and serve only to show that the bench can fail.
+  int forced_min = -1;
+  int forced_max = -1;
+  int shortest = 1000;
+  int longest = 0;
+  int reads = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("qdr_latency=%d", value)) begin
+      forced_min = value;
+      forced_max = value;
+    end
+    if ($value$plusargs("qdr_latency_min=%d", value))
+      forced_min = value;
+    if ($value$plusargs("qdr_latency_max=%d", value))
+      forced_max = value;
+    if (forced_min >= 0 || forced_max >= 0)
+      $display("qdr: read latency forced to %0d to %0d cycles", forced_min, forced_max);
+  end
+
   initial begin
     for (int a = 0; a < 4096; a++) begin
       mem[a] = '0;
@@ -74,6 +96,8 @@ module scc_qdr_model (
     logic starts_burst;
     logic issues_read;
     int latency;
+    int low;
+    int high;
     longint due;
 
     cycle++;
@@ -145,11 +169,20 @@ module scc_qdr_model (
       last_read = cycle;
       pending[rd_addr] = 1;
       read_count[rd_addr]++;
-      latency = int'(latency_min) + $urandom_range(int'(latency_max) - int'(latency_min));
+      low = (forced_min >= 0) ? forced_min : int'(latency_min);
+      high = (forced_max >= 0) ? forced_max : int'(latency_max);
+      if (high < low)
+        high = low;
+      latency = low + $urandom_range(high - low);
       due = cycle + latency;
       if (due < last_return + 2)
         due = last_return + 2;
       last_return = due;
+      reads++;
+      if (due - cycle < shortest)
+        shortest = int'(due - cycle);
+      if (due - cycle > longest)
+        longest = int'(due - cycle);
       return_at.push_back(due);
       return_data.push_back(mem[rd_addr]);
       pair_addr.push_back(rd_addr);

@@ -134,6 +134,9 @@ module scc_tb;
   string test_name = "workload";
 
   task automatic finish_bench();
+    if (u_qdr.reads > 0)
+      $display("qdr controller model: %0d reads, beat 0 after %0d to %0d cycles", u_qdr.reads, u_qdr.shortest,
+               u_qdr.longest);
     if (qdr_violations > 0)
       $display("ERROR qdr controller model counted %0d violations", qdr_violations);
     if (errors == 0 && qdr_violations == 0)
@@ -1132,6 +1135,8 @@ module scc_tb;
   endfunction
 
   `include "scc_tb_tests.svh"
+  `include "scc_tb_review.svh"
+  `include "scc_tb_coverage.svh"
 
   initial begin
     real value;
@@ -1207,7 +1212,14 @@ module scc_tb;
       "short_events": test_short_events();
       "flush_frames": test_flush_frames();
       "flush_order": test_flush_order();
-      default: fail($sformatf("no test named %s", test_name));
+      default: begin
+        bit found;
+        review_test(test_name, found);
+        if (!found)
+          coverage_test(test_name, found);
+        if (!found)
+          fail($sformatf("no test named %s", test_name));
+      end
     endcase
 
     // every count, then the status of every partition
