@@ -9,6 +9,7 @@ help:
 	@echo "make bench        signoff lock, design and bench at both levels"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make model        reference model and Murphi models (outside CI)"
+	@echo "make signoff      every level from a clean build to GDS, sign-off and the own checks (hours)"
 
 include $(sort $(wildcard mk/*.mk))
 

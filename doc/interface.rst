@@ -51,7 +51,7 @@ Event ports
 
 Pipeline 0 feeds partitions 0 to 3 and pipeline 1 feeds partitions 4 to 7, so the partition of an event is ``{pipeline, index[10:9]}`` and its QDR address is ``{pipeline, index}``. Each pipeline may assert valid in at most 31 of any 32 consecutive cycles. At that rate and without contention every event is counted exactly once, adding one to the packet partial and the length to the byte partial of its color.
 
-An event is not counted while the core is in reset or initializing, or while its partition is disabled (see ``CFG_ENABLE``). The write of an event's count takes place at most 9 cycles after the cycle in which it is presented at the port (7 in this design, 8 when it meets a command and waits in the skid).
+An event is not counted while the core is in reset or initializing, or while its partition is disabled (see ``CFG_ENABLE``). The write of an event's count takes place at most 9 cycles after it is presented at the port, counted from the cycle in which it is presented to the cycle whose closing edge writes the count (8 in this design, 9 when it meets a command and waits in the skid).
 
 QDR controller port
 -------------------
@@ -291,6 +291,8 @@ Each partition runs every operation (event, flush, clear, partial read, injectio
      - Waits until initialization has ended, then runs.
    * - Two commands on the configuration port
      - Strictly one after the other.
+   * - Injection and an event on the same set within three cycles after it
+     - The event's read takes the set's value by forwarding, without the flipped bits, and writes a clean codeword, so the injected error is never read and is not counted. Software that tests the error path must keep events away from the set for four cycles after the injection.
    * - An uncorrectable error on a read
      - The data is used as read, counted in the status, and its set recorded. The next write of the set stores a valid codeword again.
    * - A partial that would pass its maximum

@@ -466,7 +466,7 @@ Paths between the two clocks run only from held registers into synchronizers or 
 Flow margins
 ~~~~~~~~~~~~
 
-Repair at each flow stage aims past zero slack by a setup margin (placement 40 ps, clock tree 25 ps, global route 20 ps) and by 10 ps for hold. These are the first settings. They are refitted from this block's runs against the target that extracted WNS lies no more than 20 ps below the global-route figure on either level.
+Repair at each flow stage aims past zero slack by a setup margin (placement 40 ps, clock tree 25 ps, global route 20 ps) and by 25 ps for hold, because the first routed partition lost 16 ps of hold between repair and extraction. These are the first settings. They are refitted from this block's runs against the target that extracted WNS lies no more than 20 ps below the global-route figure on either level.
 
 Floorplan
 ---------
@@ -517,7 +517,7 @@ In the first placement runs the top's die is 492.36 um x 246.18 um. The channels
 Clocking
 --------
 
-``core_clk`` is built as a separate tree at each level from LVT buffers and inverters of whole drive only. The kit setup takes fractional-drive cells out of use altogether, which keeps them off clock nets and port registers. The register files' clock pins are taken off the clock before the tree is built, and afterwards each pin gets a BUFx6f of its own beside it, fed from the nearest leaf of the register tree. The macros are thus clocked with the flops around them, and not ahead of them on a tree of their own. A pin carries 25 fF, so two pins on one leaf broke the clock slew limit, and one buffer for both pins of a register file drew enough current to overload the via stacks of its rail segment. Buffers closer than 6 um are therefore moved two rail pitches apart.
+``core_clk`` is built as a separate tree at each level from LVT buffers and inverters of whole drive only. The kit setup takes fractional-drive cells out of use altogether, which keeps them off clock nets and port registers. The register files' clock pins are taken off the clock before the tree is built, and afterwards each pin gets a BUFx6f of its own beside it, fed from the nearest leaf of the register tree. The macros are thus clocked from the flops' tree, and not ahead of them on a tree of their own. Behind their own buffers they are clocked about 50 ps after the flops at the slow corner (215 ps against a flop mean of 164 ps in the partition routed with 2.7 um straps), which the macros' read paths absorb. A pin carries 25 fF, so two pins on one leaf broke the clock slew limit, and one buffer for both pins of a register file drew enough current to overload the via stacks of its rail segment. Buffers closer than 6 um are therefore moved two rail pitches apart.
 
 Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. The view session also writes the mean clock latency of the partition's registers at each corner. The tree builder aims a partition's clock pin at the partition's latest register, which is a register-file clock pin behind its own buffer, and that left the partition's registers on average about 80 ps ahead of the top's. After the tree is built, each partition's clock pin is therefore delayed by LVT clock buffers until the pin's latency plus the partition's mean register latency meets the mean latency of the top's ``core_clk`` registers at the slow corner. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
 

@@ -26,10 +26,10 @@ ci-docs:
 	python3 -c "import docutils.core, sys; [docutils.core.publish_doctree(open(f).read(), source_path=f, settings_overrides={'halt_level': 2, 'report_level': 2}) for f in sys.argv[1:]]" doc/*.rst runs/*.rst
 
 ci-function-partition: $(REGISTER_FILE_LIB)
-	signoff run signoff/scc_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_partition
+	signoff run signoff/scc_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_partition
 
 ci-function-top: $(REGISTER_FILE_LIB)
-	signoff run signoff/scc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top
+	signoff run signoff/scc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
 
 ci-partition-place:
 	$(MAKE) partition

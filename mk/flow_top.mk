@@ -1,11 +1,12 @@
 # implementation flow of scc_top, with the partition as a hardened macro
 # needs mk/flow.mk for the kit and ORFS settings
 TOP_CPU_LIST ?= 6-9
+TOP_NUM_CORES ?= 4
 TOP_WORK ?= $(CURDIR)/build/scc_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/scc_top/base
 VIEW_DIR = $(CURDIR)/build/scc_partition_views
 TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	NUM_CORES=4 DONT_USE_CELLS="$(KIT_DONT_USE)" \
+	NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	DESIGN_CONFIG=$(CURDIR)/flow/scc_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: partition-abstract top top-synth top-floorplan top-place top-cts top-route top-report top-check top-early top-bumps

@@ -76,6 +76,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# long clock wires
+# the tree builder left a 104 um wire over a partition from a spine buffer to a south-strip leaf,
+# which arrived 98 ps late with a 296 ps slew, so every clock wire over 60 um gets buffered
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
 # hardened blocks' clocks
 # the tree builder aims a block's clock pin at its latest register, which leaves the block's registers
 # on average well ahead of the top's. Each block's clock pin is therefore delayed by clock buffers

@@ -16,6 +16,13 @@ export MACRO_ROWS_HALO_Y = 1
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 
+# clock tree and repair
+# leaves of at most 24 flops leave room under the fanout limit of 32 for the register files'
+# clock buffers that join them later, and repair aims 30% under the slew limit, since five
+# nets still read up to 7% over it once extracted with a 15% margin
+export CTS_CLUSTER_SIZE = 24
+export SLEW_MARGIN = 30
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_partition/pins.tcl
 export SCAN_CHAINS = core_clk scan_in scan_out

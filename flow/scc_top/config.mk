@@ -9,6 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 export VERILOG_FILES = $(filter-out %/scc_partition.sv,$(sort $(wildcard $(REPO_ROOT)/rtl/*.sv)))
 export PARTITION_VIEWS ?= $(REPO_ROOT)/build/scc_partition_views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/scc_partition.lef
+export ADDITIONAL_GDS = $(REPO_ROOT)/build/scc_partition/results/asap7/scc_partition/base/6_final.gds
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/scc_partition_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/scc_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/scc_partition_fast.lib
@@ -47,5 +48,7 @@ export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_top/pins.tcl
-export PLACE_DENSITY = 0.45
+# the write-back engine packed to 55 to 73% in 10 um bins at 0.45, and detailed routing left
+# 13,481 violations after its first pass, so the spine's logic is spread further
+export PLACE_DENSITY = 0.35
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]
