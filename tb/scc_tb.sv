@@ -570,8 +570,12 @@ module scc_tb;
     return (pipe == 0) ? script0.size() : script1.size();
   endfunction
 
+  // double flips that a test has injected, added to the set's next counted event, which reads them uncorrected
+  logic [287:0] flip_owed [4096];
+
   function automatic void take_event(int pipe, event_t item, longint sample_edge);
     logic [11:0] address;
+    logic [287:0] fields;
     address = address_of(pipe, item.index);
     touched[address] = 1;
     sent_events++;
@@ -580,9 +584,11 @@ module scc_tb;
     if (record_on && address == record_address)
       recorded.push_back(item);
     if (sample_edge >= count_from && enable_mask[partition_of(address)]) begin
-      expected[address] = add_fields(expected[address], event_fields(item));
+      fields = add_fields(event_fields(item), flip_owed[address]);
+      flip_owed[address] = '0;
+      expected[address] = add_fields(expected[address], fields);
       if (order_on)
-        order_event(address, event_fields(item), sample_edge);
+        order_event(address, fields, sample_edge);
       if (in_window) begin
         if (window_events == 0)
           window_first = $realtime + core_period;
@@ -905,7 +911,11 @@ module scc_tb;
       if (item.opcode == CFG_CLEAR || item.opcode == CFG_READ || item.opcode == CFG_INJECT)
         config_waiting[item.argument[11:9]]--;
       check_header(answer, item.opcode, tag, STATUS_OK, echoed(item.opcode, item.argument), response_length(item.opcode));
-      answer_partial = partial_of(answer, item.argument);
+      // only a partial read carries partials. Verilator evaluates a function call in both arms of ?:, so
+      // this is an if.
+      answer_partial = '0;
+      if (item.opcode == CFG_READ)
+        answer_partial = partial_of(answer, item.argument);
       answer_counts = (answer.size() > 1) ? answer[1] : '0;
       answer_flags = (answer.size() > 2) ? answer[2] : '0;
       case (item.purpose)
@@ -1167,6 +1177,7 @@ module scc_tb;
       probe_offset[address] = -1;
       reserved[address] = 0;
       flushed_flag[address] = 0;
+      flip_owed[address] = '0;
     end
     for (int set = 0; set < 512; set++)
       clear_named[set] = 0;

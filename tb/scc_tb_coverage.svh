@@ -104,8 +104,59 @@
     wait_init();
   endtask
 
-  // the ecc run, with its totals and status checked, then saturation after a core reset. The two share
-  // one run because the bench is held to twelve.
+  // lifted classes
+  // a double flip of green byte bit 22 and yellow packet bit 0 adds 4,194,304 bytes and one packet to an empty
+  // set, and the next event reads it uncorrected. Classes 12 and 13 are reached that way in a few cycles,
+  // which events alone do only under long largest-counter-first traffic. In each round four lifted sets hold
+  // the nominee and successor while a set of the round's group climbs into class 3, so its summary bit is
+  // the only record of it until they are flushed. The round's own lifted set passes from class 12 into 13.
+  // Every set must be flushed within the drain bound, so no summary bit of the group may be lost, nor left
+  // set to hold the scan in an empty class.
+  localparam logic [6:0] LIFT_FLIP = 7'(GREEN_BYTE_LSB + BYTE_W - 1);
+  localparam int LIFTED_SETS = 4;
+  localparam int LIFT_EVENTS = 9;
+  localparam int CLIMB_EVENTS = 33;
+
+  task automatic lifted_round(int group);
+    logic [11:0] lifted [LIFTED_SETS];
+    logic [11:0] climber;
+    logic [287:0] flip;
+    int other;
+
+    flip = '0;
+    flip[48 * 1 +: 48] = 48'd4194304;
+    flip[48 * 2 +: 48] = 48'd1;
+    for (int k = 0; k < LIFTED_SETS; k++) begin
+      other = (group + 4 * k) % 16;
+      lifted[k] = {3'd0, free_set(0, 32 * other, 32 * other + 31)};
+      command(CFG_INJECT, lifted[k], {1'b1, LIFT_FLIP}, PLAIN);
+      flip_owed[lifted[k]] = flip;
+    end
+    climber = {3'd0, free_set(0, 32 * group, 32 * group + 31)};
+
+    // the other lifted sets into class 12, the round's own through 12 into 13, then the climber
+    for (int k = LIFTED_SETS - 1; k >= 0; k--)
+      push_burst(lifted[k], (k == 0) ? LIFT_EVENTS : 1, 14'h3fff, 0);
+    push_burst(climber, CLIMB_EVENTS, 14'h3fff, 0);
+    expected_uncorrectable[0] += LIFTED_SETS;
+    expected_error_set[0] = lifted[0][8:0];
+    expected_error_seen[0] = 1;
+    drain_order();
+  endtask
+
+  task automatic lifted_classes();
+    latency_min = 7'd4;
+    latency_max = 7'(LATENCY_LIMIT);
+    order_begin();
+    for (int group = 0; group < 16; group++)
+      lifted_round(group);
+    check_status(0);
+    $display("lifted classes: 16 groups, %0d flushes and %0d frames without a flush checked", order_flushes,
+             order_frames);
+  endtask
+
+  // the ecc run, with its totals and status checked, then saturation after a core reset, then the lifted
+  // classes. They share one run because the bench is held to twelve.
   task automatic test_ecc_saturation();
     test_ecc();
     check_totals(1'b1);
@@ -113,6 +164,7 @@
       check_status(partition);
     restart_core();
     saturation_case();
+    lifted_classes();
   endtask
 
   task automatic coverage_test(input string name, output bit found);
