@@ -57,3 +57,23 @@ partition-check:
 # routing and the final database, from the clock tree on
 partition-route: kit
 	@$(PARTITION_FLOW) do-route do-finish do-gds
+
+# layer RC table, refitted by hand from a routed database and not part of the kit target
+RC_FIT_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+RC_FIT_LOG ?= build/kit/rc_fit.log
+.PHONY: rc-fit
+rc-fit:
+	@mkdir -p $(dir $(RC_FIT_LOG))
+	@RC_FIT_ODB=$(RC_FIT_ODB) RC_FIT_TABLE=flow/kit/rc.tcl TMPDIR=/tmp taskset -c $(CPU_LIST) \
+		openroad -no_init -no_splash -threads 1 -exit flow/kit/rc_fit.tcl > $(RC_FIT_LOG) 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(RC_FIT_LOG); exit $$status
+
+# ECO on the routed partition: slew, capacitance and fanout repaired against its extraction,
+# written as the fill stage of the flow variant eco, whose final report and GDS follow
+PARTITION_ECO = $(PARTITION_WORK)/results/asap7/scc_partition/eco
+partition-eco: kit
+	mkdir -p $(PARTITION_ECO)
+	@$(PARTITION_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_INPUT_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_INPUT_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+		ECO_INPUT_SDC=$(PARTITION_RESULTS)/6_final.sdc ECO_SLEW_MARGIN=10
+	@$(PARTITION_FLOW) FLOW_VARIANT=eco do-6_report do-gds

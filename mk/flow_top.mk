@@ -15,8 +15,10 @@ TOP_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -
 # each corner is written in a session of its own, from the partition's constraints less
 # set_driving_cell, which would otherwise be counted into every arc
 # PARTITION_STAGE = 3_place gives a placed abstract without a clock tree
+# the final partition is the ECO's (flow variant eco)
 PARTITION_STAGE ?= 6_final
-VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_RESULTS)/6_final.spef)
+VIEW_RESULTS = $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_WORK)/results/asap7/scc_partition/eco,$(PARTITION_RESULTS))
+VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(VIEW_RESULTS)/6_final.spef)
 PARTITION_SDC ?= $(CURDIR)/constraints/scc_partition.sdc
 VIEW_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 DONT_USE_CELLS="$(KIT_DONT_USE)" \
@@ -26,7 +28,7 @@ partition-abstract: kit
 	grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(VIEW_DIR)/scc_partition_view.sdc
 	for corner in slow fast typical; do \
 		$(VIEW_FLOW) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LOG_DIR=$(VIEW_DIR)/logs RUN_LOG_NAME_STEM=view_$$corner \
-			VIEW_ODB=$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR)/scc_partition_view.sdc \
+			VIEW_ODB=$(VIEW_RESULTS)/$(PARTITION_STAGE).odb VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR)/scc_partition_view.sdc \
 			VIEW_DIR=$(VIEW_DIR) RUN_SCRIPT=$(CURDIR)/flow/scc_top/partition_view.tcl || exit 1; \
 	done
 

@@ -20,7 +20,7 @@ step() {
 
 rm -rf build/scc_partition build/scc_top build/scc_partition_views
 
-step partition-flow make partition partition-cts partition-route
+step partition-flow make partition partition-cts partition-route partition-eco
 step partition-abstract make partition-abstract
 step top-flow make top-synth top-floorplan top-place top-cts top-route
 step signoff-partition signoff run signoff/scc_partition.toml --out build/signoff/scc_partition

@@ -24,6 +24,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - 0
      - 0
      - 4,114 um2, 54%
+   * - `top clock tree and first routing attempts <2026-12-20-scc_top-route-first.rst>`_
+     - top
+     - detailed route, pass 2 (stopped)
+     - +13.0 ps (clock tree, flow SDC)
+     - 0
+     - +2.9 ps (clock tree)
+     - 0
+     - 13,726 after pass 1
+     - 121,211 um2 die
    * - `partition grid and register-file clock buffers <2026-12-20-scc_partition-grid.rst>`_
      - partition
      - sign-off, FAIL (rtl after an RTL change, record)

@@ -3,8 +3,8 @@ design = "designs/scc_partition.json"
 
 [files]
 synth = "build/scc_partition/results/asap7/scc_partition/base/1_2_yosys.v"
-odb = "build/scc_partition/results/asap7/scc_partition/base/6_final.odb"
-gds = "build/scc_partition/results/asap7/scc_partition/base/6_final.gds"
+odb = "build/scc_partition/results/asap7/scc_partition/eco/6_final.odb"
+gds = "build/scc_partition/results/asap7/scc_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"

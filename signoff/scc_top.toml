@@ -23,7 +23,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "scc_partition"
 lef = "build/scc_partition_views/scc_partition.lef"
-gds = "build/scc_partition/results/asap7/scc_partition/base/6_final.gds"
+gds = "build/scc_partition/results/asap7/scc_partition/eco/6_final.gds"
 lib = { slow = "build/scc_partition_views/scc_partition_slow.lib", fast = "build/scc_partition_views/scc_partition_fast.lib", typical = "build/scc_partition_views/scc_partition_typical.lib" }
 
 [[inserted]]

@@ -9,7 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 export VERILOG_FILES = $(filter-out %/scc_partition.sv,$(sort $(wildcard $(REPO_ROOT)/rtl/*.sv)))
 export PARTITION_VIEWS ?= $(REPO_ROOT)/build/scc_partition_views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/scc_partition.lef
-export ADDITIONAL_GDS = $(REPO_ROOT)/build/scc_partition/results/asap7/scc_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(REPO_ROOT)/build/scc_partition/results/asap7/scc_partition/eco/6_final.gds
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/scc_partition_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/scc_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/scc_partition_fast.lib
