@@ -24,6 +24,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - 0
      - 0
      - 4,114 um2, 54%
+   * - `partition signed off at OPEN <2026-12-20-scc_partition-signoff-3.rst>`_
+     - partition
+     - sign-off, OPEN (control mutants)
+     - +174.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `top clock tree and first routing attempts <2026-12-20-scc_top-route-first.rst>`_
      - top
      - detailed route, pass 2 (stopped)
