@@ -21,17 +21,17 @@ Levels and names
    * - partition
      - ``scc_partition``
      - ``u_part0`` to ``u_part7`` in ``scc_top``
-     - 10,690, the macros included
+     - 11,316, the macros included
      - 9 ``fakeregfile_128x64``
    * - top
      - ``scc_top``
      - one
-     - 17,347, the eight partition instances included
+     - 17,346, the eight partition instances included
      - 8 hardened ``scc_partition``
 
 The partition is hardened once and placed eight times. Every module and file name starts with ``scc_``, and SRAMs, clock gates and synchronizers are used only through ``scc_sram_128x64``, ``scc_clock_gate``, ``scc_sync`` and ``scc_reset_sync``. The sign-off configurations are ``signoff/scc_partition.toml`` and ``signoff/scc_top.toml``. Each level has a functional mode (``func``) and a scan shift mode (``shift``), each with its own constraint file.
 
-The cell counts are those of the flow's synthesis in the placement run of both levels recorded in ``runs/``. The plan had 19,000 cells for the partition and 15,000 for the top's own logic. The partition's RTL is at full function and size (512 sets, nine macros), and the difference is an overestimate in the plan, not a cut. The first synthesis of the top alone (yosys with the ABC speed script, the partition as a black box) gave 15,195 cells of its own.
+The cell counts are those of the flow's synthesis of the frozen RTL (run records "Partition signed off at OPEN" and "Top clock tree and first routing attempts"). The RTL changes since the first placement, the scheduler's sweep of stale summary bits among them, added 626 cells to the partition's first count of 10,690. The plan had 19,000 cells for the partition and 15,000 for the top's own logic. The partition's RTL is at full function and size (512 sets, nine macros), and the difference is an overestimate in the plan, not a cut. The first synthesis of the top alone (yosys with the ABC speed script, the partition as a black box) gave 15,195 cells of its own.
 
 The number of sets per partition stays at 512 and is not used to bring the cell count nearer the plan. A set is one 128-bit word across a bank pair, so the four bank pairs of 128 rows hold exactly 512 sets, and the 72 macros of the block fix that figure. 1,024 sets would need 16 counter macros and a second bitmap macro in every partition, and 256 would leave half of every macro empty. The partition's logic works on one operation per cycle and grows only by address and summary bits with the number of sets, so either choice is estimated to move the cell count by a few percent (the summary alone doubles from 256 to 512 flops at 1,024 sets). This estimate was not checked by synthesis. The RTL is written for 512 sets and has no parameter for another number.
 
@@ -559,6 +559,11 @@ Verification
 ------------
 
 The top-level testbench checks the QDR copy plus the partial of every set and color against the events it sent, and its QDR controller model checks the block against the assumptions in `QDR controller`_. Its sustained run (``test=workload``) drives both pipelines at 31 events in 32 cycles and reports the event rate, which must reach 1.74 per ns. The runs that cover each fault found in the plan are listed in the Design review chapter. The Murphi models of the partition pipeline and scheduler and of the messages between the units, with what they leave out and what they found, are described in the Protocol models chapter, and the reference model of the flush policy in the Sizing chapter.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. An RTL change after it needs a reason from a report, a review or a failing test, which its commit message names.
 
 References
 ----------

@@ -6,26 +6,28 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The top after placement: eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** Both levels are placed at 1.111 ns. The partition is routed and passes 21 sign-off checks of the timing, logic, layout and deck groups, and fails IR drop (0.72% and 0.78% against 0.5%). The top is not yet routed.
+**Status: not signed off.** The partition is routed and its full sign-off run ends OPEN: 26 checks pass, and only the control mutants (12 of 20 against 14) stay open, listed in `tb/pending`. The top has its clock tree and global routes, and its detailed routing has not converged yet, so the top has no sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +175.8 ps signed off on extracted parasitics; top +46.1 ps at detailed placement (ideal clocks) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-2.rst), [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| hold at SS and FF | ≥ 0 | partition +20.1 ps (sign-off, every mode and corner); top not yet timed | [partition sign-off](runs/2026-12-20-scc_partition-signoff-2.rst) |
-| mgmt_clk | 4.0 ns | no violation at placement | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | `signoff run signoff/scc_top.toml --only bench` |
-| event port to counter write | ≤ 9 cycles | 7 cycles (8 through the skid), RTL simulation | [Interface](doc/interface.rst), section Event ports |
-| SLVT share of instances | ≤ 35% | partition 18.9%, top 14.8% | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die, core aspect 1.503, 53.6% | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um, channels 11.9 um, top logic at 7.0% of its rows | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000 | 10,690 after synthesis (full function, the plan's figure corrected) | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +174.3 ps signed off on extracted parasitics; top +13.0 ps after its clock tree (flow SDC) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst), [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
+| hold at SS and FF | ≥ 0 | partition +10.8 ps (sign-off, every mode and corner); top +2.9 ps after its clock tree | same |
+| mgmt_clk | 4.0 ns | no violation at the top's clock tree | [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.7% (`make measure-vt`); top 14.8% at placement | same, [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.5% placed and 56.2% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 17,339 after synthesis | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.72% VDD, 0.78% VSS (fails); top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-2.rst) |
-| RC correlation, stage margins | 5% mean, 10% max; 20 ps | not yet run | |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% VDD, 0.28% VSS; top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| RC correlation | 5% mean, 10% max | partition 6.79% mean, 14.37% largest (fails, see `signoff/pending`); top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +170.8 ps, extracted +174.3 ps; top not yet run | same |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` |
 
-Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, so they are estimates.
+Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
 ## What is needed
 
@@ -38,12 +40,12 @@ Figures at the SS corner rest on the register files' typical-only timing view wi
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs four groups side by side (`mk/ci_groups.sh`):
 
-- `signoff run signoff/scc_partition.toml --only lock,design,bench,mutants`;
+- `signoff run signoff/scc_partition.toml --only lock,design,bench,coverage,mutants`;
 - the same for `signoff/scc_top.toml`;
 - the partition's flow through placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract, the top's flow through placement, the top's check and `signoff run --early` on the placed top;
 - the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), and the four-state simulation with its damaged copy (`make four-state four-state-damaged`).
 
-It passes only if every step passes, and prints `ci: N passed, N failed`. A run from a fresh clone with an empty HOME took 18.5 minutes on the 15-core build machine (10 passed, 0 failed).
+It passes only if every step passes, and prints `ci: N passed, N failed`. The partition's mutant check ends OPEN, which passes, because its miss is listed in `tb/pending`. A run from a fresh clone with an empty HOME took 18.5 minutes on the 15-core build machine (10 passed, 0 failed) before coverage and the four-state steps were added.
 
 ## Four-state and scan shift simulations
 
@@ -65,7 +67,7 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,565 (5,469 top flops and 8 x 1,387) | 16,565 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-`make scan-shift` takes about 50 minutes on one core, nearly all of it in the top's core chain. The make target has been run to its end on the partition (1,387 flops, 0 of 256 bits wrong). The top's two chains passed (0 of 256 bits wrong on each) in a 48-minute run of the same scripts on the placed databases of the run "Both levels placed at 1.111 ns", with a bench that differed only by a progress message. A run of the target itself on the top was stopped before it finished. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths above are those of the databases before the RTL freeze. The scheduler's sweep added 29 flops to each partition, so its chain now holds 1,416 flops, and the table is brought up to date when the target's run on the frozen RTL ends. `make scan-shift` takes about 50 minutes on one core, nearly all of it in the top's core chain. The make target has been run to its end on the partition (1,387 flops, 0 of 256 bits wrong). The top's two chains passed (0 of 256 bits wrong on each) in a 48-minute run of the same scripts on the placed databases of the run "Both levels placed at 1.111 ns", with a bench that differed only by a progress message. A run of the target itself on the top was stopped before it finished. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
@@ -74,9 +76,15 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 | target | what it does |
 | --- | --- |
 | `make partition` | synthesis, scan swap, floorplan, power grid and placement of `scc_partition` |
+| `make partition-cts partition-route` | clock tree, then global and detailed routing, final report and GDS |
+| `make partition-eco` | the ECO stage on the routed partition (flow variant `eco`, whose final database is signed off) |
 | `make partition-report`, `partition-check` | placement timing report, floorplan and scan check |
-| `make partition-abstract` | LEF and one Liberty view per corner of the placed partition |
-| `make top-synth top-floorplan top-place top-check` | the same for `scc_top` |
+| `make partition-abstract` | LEF and one Liberty view per corner, each in a session of its own, of the final partition (`PARTITION_STAGE=3_place` for the placed one) |
+| `make top-synth top-floorplan top-place top-cts top-route top-check` | the same for `scc_top` |
+| `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
+| `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
+| `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and every own check (hours, outside CI; not yet run end to end) |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
 
@@ -96,6 +104,13 @@ Every stage saves its database under `build/`, which is a link to a folder outsi
 | `doc/` | specification, interface, sizing, protocol models and design review |
 | `runs/` | run table, run records and layout pictures |
 
+## RTL freeze
+
+The RTL is frozen from the commit that added this section. The last changes before it came from the second review of the plan (a command that ends in the first cycle of a core reset, and the scheduler's sweep of stale summary bits, see the Design review chapter). From now on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
+
 ## Open items
 
-The rows in `tb/pending` list every check of the CI runs that fails today, with its figure. Beyond those: the partition's IR drop and its first recorded sign-off figures (`runs/signoff.csv`), the top's clock tree, routing and full sign-off run, the RC correlation and stage-margin tables, and flat timing across both levels.
+- The top's detailed routing left 13,726 violations after its first pass and converges too slowly. The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
+- The partition's control mutants (12 of 20 against 14) stay open, with the reason for each survivor in `tb/pending`. Parts of the control logic are redundant under the interface contract (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate), and the read-request delay line has four stages more than the shortest legal QDR latency needs.
+- RC correlation misses at the partition (`signoff/pending`). The clock nets' empty neighbouring tracks give them less capacitance than the per-layer table.
+- The RC table was refitted after the current databases were built, and `make signoff` has not been run end to end.
