@@ -23,7 +23,7 @@ The full sign-off run (``signoff run signoff/scc_partition.toml --record``, 8.4 
             wire_length_um=1.1334e+05 power_mw=18.039 period_ns=1.111 setup_slack_ns=0.17428 hold_slack_ns=0.01084
    SIGNOFF OPEN scc_partition (not signed off): 26 passed; open: mutants
 
-The 12 control survivors of 20 and the reasons for each stand in ``tb/pending``. Its figures are recorded in ``runs/signoff.csv``.
+The 12 control survivors of 20 and the reasons for each stand in ``signoff/pending``. Its figures are recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
