@@ -35,12 +35,12 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - 7,926 um2 die
    * - `top clock tree and first routing attempts <2026-12-20-scc_top-route-first.rst>`_
      - top
-     - detailed route, pass 2 (stopped)
+     - detailed route, pass 4 (running)
      - +13.0 ps (clock tree, flow SDC)
      - 0
      - +2.9 ps (clock tree)
      - 0
-     - 13,726 after pass 1
+     - 1,542 after pass 3
      - 121,211 um2 die
    * - `partition grid and register-file clock buffers <2026-12-20-scc_partition-grid.rst>`_
      - partition

@@ -45,7 +45,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 - the partition's flow through placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract, the top's flow through placement, the top's check and `signoff run --early` on the placed top;
 - the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), and the four-state simulation with its damaged copy (`make four-state four-state-damaged`).
 
-It passes only if every step passes, and prints `ci: N passed, N failed`. The partition's mutant check ends OPEN, which passes, because its miss is listed in `signoff/pending`. A run from a fresh clone with an empty HOME took 18.5 minutes on the 15-core build machine (10 passed, 0 failed) before coverage and the four-state steps were added.
+It passes only if every step passes, and prints `ci: N passed, N failed`. The partition's mutant check ends OPEN, which passes, because its miss is listed in `signoff/pending`. A run from a fresh clone with an empty HOME took 41 minutes on the 15-core build machine (12 passed, 0 failed), with a routing run and a simulation sharing the machine. The flow group, with the top's placement at a density of 0.35, sets that time.
 
 ## Four-state and scan shift simulations
 
@@ -110,7 +110,7 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Open items
 
-- The top's detailed routing left 13,726 violations after its first pass and converges too slowly. The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
+- The top's detailed routing converges slowly: 13,726, 2,241 and 1,542 violations after its first three passes (about 1 hour 50 minutes on six threads). The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
 - The partition's control mutants (12 of 20 against 14) stay open, with the reason for each survivor in `signoff/pending`. Parts of the control logic are redundant under the interface contract (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate), and the read-request delay line has four stages more than the shortest legal QDR latency needs.
 - RC correlation misses at the partition (`signoff/pending`). The clock nets' empty neighbouring tracks give them less capacitance than the per-layer table.
 - The RC table was refitted after the current databases were built, and `make signoff` has not been run end to end.
