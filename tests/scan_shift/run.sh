@@ -49,7 +49,7 @@ for level in ${SCAN_LEVELS:-partition top}; do
     continue
   }
   start=$(date +%s)
-  timeout 3600 vvp -n "$out_dir/$level.vvp" $(figures "$out_dir/${level}_chains.txt") > "$out_dir/$level.log" 2>&1 || true
+  timeout 7200 vvp -n "$out_dir/$level.vvp" $(figures "$out_dir/${level}_chains.txt") > "$out_dir/$level.log" 2>&1 || true
   grep -E '^ERROR' "$out_dir/$level.log" | head -10 || true
   grep -E '^(core|mgmt):|^(PASS|FAIL|FATAL)' "$out_dir/$level.log" || true
   echo "$level simulation took $(( $(date +%s) - start )) s"

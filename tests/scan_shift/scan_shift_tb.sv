@@ -31,6 +31,8 @@ module scan_chain_monitor #(
       pattern = new[length + PATTERN_BITS];
       foreach (pattern[bit_index])
         pattern[bit_index] = $urandom;
+      // the clock rises once before its first falling edge, so the first bit is driven from the start
+      scan_in = pattern[0];
     end
   end
 

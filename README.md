@@ -63,11 +63,11 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 
 | chain | clock | flops | inverting stages | `scan_out` |
 | --- | --- | --- | --- | --- |
-| partition `scan_in` to `scan_out` | `core_clk` | 1,387 | 1,387 | inverted |
-| top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,565 (5,469 top flops and 8 x 1,387) | 16,565 | inverted |
+| partition `scan_in` to `scan_out` | `core_clk` | 1,416 | 1,416 | inverted |
+| top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-The chain lengths above are those of the databases before the RTL freeze. The scheduler's sweep added 29 flops to each partition, so its chain now holds 1,416 flops, and the table is brought up to date when the target's run on the frozen RTL ends. `make scan-shift` takes about 50 minutes on one core, nearly all of it in the top's core chain. The make target has been run to its end on the partition (1,387 flops, 0 of 256 bits wrong). The top's two chains passed (0 of 256 bits wrong on each) in a 48-minute run of the same scripts on the placed databases of the run "Both levels placed at 1.111 ns", with a bench that differed only by a progress message. A run of the target itself on the top was stopped before it finished. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on the partition (0 of 256 bits wrong). On the top, the `mgmt_clk` chain had its first bit wrong (1 of 256), and the core chain had not finished when the simulation's one-hour time-out ended it, on a machine shared with a routing run. The wrong bit came from the testbench: both clocks rise once before their first falling edge, where the pattern's first bit was applied, so the chain took in the idle value first. The bench now drives the first bit from the start, and the time-out is two hours. The partition passes again with the corrected bench, and the top has not been run with it yet. Before the freeze, the top's two chains passed (0 of 256 bits wrong on each) in a 48-minute run on the databases of the run "Both levels placed at 1.111 ns". The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
