@@ -15,7 +15,7 @@ The tree builder aimed each partition's clock pin at the partition's latest regi
 
 The first routing attempt (placement density 0.45) left 13,481 violations after the first pass of detailed routing, nearly all on M2 to M4. The write-back engine had packed to between 55 and 73% in 10 um bins. At a density of 0.35 the engine spreads over about 160 um of the spine, but the tree builder then left a 104 um wire over a partition from a spine buffer to a south-strip leaf of the QDR port registers, which arrived 98 ps late with a 296 ps slew, and hold repair could not fix the QDR read-data inputs (−24.3 ps). Clock wires over 60 um are now buffered after the tree (55 wires, 106 buffers), and the clock tree stage ends at +13.0 ps setup and +2.9 ps hold.
 
-Global routing still needed 11 extra rounds to clear its overflow. Its reports at rounds 5 and 10 put the overflow on two nets that run north over the bottom row of partitions, where only M7 is free. The QDR port sits in the south strip, so every QDR signal between it and the write-back engine in the spine must pass through the 11.9 um channels or over a partition on M7. Detailed routing of the last attempt left 13,726 violations after its first pass (32 minutes on six threads), 2,241 after the second (about 45 minutes more) and 1,542 after the third (about 30 more), and it was still running when this record was written.
+Global routing still needed 11 extra rounds to clear its overflow. Its reports at rounds 5 and 10 put the overflow on two nets that run north over the bottom row of partitions, where only M7 is free. The QDR port sits in the south strip, so every QDR signal between it and the write-back engine in the spine must pass through the 11.9 um channels or over a partition on M7. Detailed routing of the last attempt left 13,726 violations after its first pass (32 minutes on six threads), 2,241 after the second (about 45 minutes more), 1,542 after the third (about 30 more), then 120, 14 and 7 after passes four to six (about 5 minutes each). It was still working on the last 7 when this record was written, 2 hours 40 minutes after it started, and the run ended with it, so the top has no routed database yet. The next full route will bound its passes (``DETAILED_ROUTE_END_ITERATION``) and clear what is left by the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Global routing still needed 11 extra rounds to clear its overflow. Its reports a
    * - 4
      - long clock wires buffered, views of the rebuilt partition
      - 6,867
-     - setup +13.0 ps, hold +2.9 ps; detailed route 13,726, 2,241 and 1,542 violations after passes 1 to 3
+     - setup +13.0 ps, hold +2.9 ps; detailed route 13,726, 2,241, 1,542, 120, 14 and 7 violations after passes 1 to 6
 
 Next: move the QDR port's logic next to the write-back engine or give it a path that does not cross a partition row, and look at the first pass's markers before the next full route. Not run here: the top's sign-off run, flat timing across both levels, and the top's measurements on a routed database.
 

@@ -35,12 +35,12 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - 7,926 um2 die
    * - `top clock tree and first routing attempts <2026-12-20-scc_top-route-first.rst>`_
      - top
-     - detailed route, pass 4 (running)
+     - detailed route, pass 7 (ended unfinished)
      - +13.0 ps (clock tree, flow SDC)
      - 0
      - +2.9 ps (clock tree)
      - 0
-     - 1,542 after pass 3
+     - 7 after pass 6
      - 121,211 um2 die
    * - `partition grid and register-file clock buffers <2026-12-20-scc_partition-grid.rst>`_
      - partition

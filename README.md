@@ -6,7 +6,7 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The top after placement: eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** The partition is routed and its full sign-off run ends OPEN: 26 checks pass, and only the control mutants (12 of 20 against 14) stay open, listed in `signoff/pending`. The top has its clock tree and global routes, and its detailed routing has not converged yet, so the top has no sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+**Status: not signed off.** The partition is routed and its full sign-off run ends OPEN: 26 checks pass, and only the control mutants (12 of 20 against 14) stay open, listed in `signoff/pending`. The top has its clock tree and global routes, and its detailed routing reached 7 violations without finishing, so the top has no sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
@@ -110,7 +110,7 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Open items
 
-- The top's detailed routing converges slowly: 13,726, 2,241 and 1,542 violations after its first three passes (about 1 hour 50 minutes on six threads). The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
+- The top's detailed routing converges slowly: 13,726, 2,241, 1,542, 120, 14 and 7 violations after its first six passes (about 2 hours 30 minutes on six threads), and the run ended before its last pass. The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
 - The partition's control mutants (12 of 20 against 14) stay open, with the reason for each survivor in `signoff/pending`. Parts of the control logic are redundant under the interface contract (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate), and the read-request delay line has four stages more than the shortest legal QDR latency needs.
 - RC correlation misses at the partition (`signoff/pending`). The clock nets' empty neighbouring tracks give them less capacitance than the per-layer table.
 - The RC table was refitted after the current databases were built, and `make signoff` has not been run end to end.
