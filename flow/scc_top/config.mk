@@ -51,4 +51,9 @@ export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_top/pins.tcl
 # the write-back engine packed to 55 to 73% in 10 um bins at 0.45, and detailed routing left
 # 13,481 violations after its first pass, so the spine's logic is spread further
 export PLACE_DENSITY = 0.35
+# timing-driven placement stopped in its buffering pass (RSZ-2008, wire step options empty on a
+# net of the configuration executor) once the pending list had its own region; repair after
+# placement and at the clock tree times the top instead
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scc_top/post_global_place.tcl
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]
