@@ -821,6 +821,94 @@
       end
   endtask
 
+  // scan order from an idle partition
+  // each set gets one small event and so is in class 0. A target scan takes the opener's second set, which
+  // leaves the round-robin group at that set's group, and the main step's first set is in the same group. The
+  // round-robin group is therefore known when the main step's other two sets are judged, also when the sweep
+  // finds the first set before the target does.
+  int scan_steps [2];
+
+  // a set of the group, with its word in the range given, that is neither listed nor in flight. A flush counts
+  // as in flight until a few cycles after its write, when its retire has reached the partition.
+  function automatic logic [11:0] group_set(int pipe, int group, int low_word, int high_word, logic [11:0] used [$]);
+    logic [11:0] busy [$];
+    logic [11:0] choices [$];
+    logic [11:0] address;
+    busy = used;
+    foreach (flushes[4 * pipe][k])
+      if (flushes[4 * pipe][k].commit_at > core_edges - 8)
+        busy.push_back(flushes[4 * pipe][k].address);
+    for (int word = low_word; word <= high_word; word++)
+      for (int field = 0; field < 4; field++) begin
+        address = {pipe[0], 2'd0, 4'(group), 3'(word), 2'(field)};
+        if (!(address inside {busy}))
+          choices.push_back(address);
+      end
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  // one event per set in consecutive cycles from a random point of the frame, then the reads in that order
+  task automatic scan_step(int pipe, logic [11:0] sets [$]);
+    int partition;
+    longint from;
+    logic [11:0] seen [$];
+
+    partition = 4 * pipe;
+    push_idle(pipe, $urandom_range(FRAME_CYCLES - 1));
+    foreach (sets[k])
+      push_address(sets[k], 14'd64, 2'd0);
+    from = core_edges;
+    do begin
+      @(posedge core_clk);
+      seen.delete();
+      foreach (flushes[partition][k])
+        if (flushes[partition][k].read_at > from)
+          seen.push_back(flushes[partition][k].address);
+    end while (seen.size() < sets.size() && core_edges < from + 10 * FRAME_CYCLES);
+
+    if (seen != sets)
+      fail($sformatf("scan order: sets %p read as %p", sets, seen));
+    else
+      scan_steps[pipe]++;
+  endtask
+
+  task automatic scan_episode(int pipe);
+    int first_group;
+    int round_group;
+    int upper_group;
+    int lower_group;
+    logic [11:0] sets [$];
+
+    round_group = $urandom_range(14, 1);
+    do
+      first_group = $urandom_range(15);
+    while (first_group == round_group);
+    upper_group = $urandom_range(15, round_group + 1);
+    lower_group = $urandom_range(round_group - 1);
+
+    // opener
+    sets.delete();
+    sets.push_back(group_set(pipe, first_group, 0, 7, sets));
+    sets.push_back(group_set(pipe, round_group, 0, 7, sets));
+    scan_step(pipe, sets);
+
+    // main step, read in list order: the set of the round-robin group, which the first scan finds, then the
+    // next group in round-robin order before the lower one. The successor's word is at least five words before
+    // the nominee's, so the successor is found before the nominee's flush can arrive and defer it.
+    sets.delete();
+    sets.push_back(group_set(pipe, upper_group, 0, 1, sets));
+    sets.push_back(group_set(pipe, lower_group, 0, 7, sets));
+    sets.push_front(group_set(pipe, round_group, 6, 7, sets));
+    scan_step(pipe, sets);
+  endtask
+
+  task automatic scan_order(int pipe, int episodes);
+    scan_steps[pipe] = 0;
+    for (int episode = 0; episode < episodes; episode++)
+      scan_episode(pipe);
+    $display("scan order: partition %0d read the sets of %0d steps in order", 4 * pipe, scan_steps[pipe]);
+  endtask
+
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
@@ -859,5 +947,12 @@
     for (int pipe = 0; pipe < 2; pipe++)
       skewed_traffic(pipe, plusarg_int("cycles", 6000));
     drain_order();
+
+    // time for an idle partition to scan away its stale summary bits, at most 256 scans of 8 cycles
+    repeat (2100) @(posedge core_clk);
+    fork
+      scan_order(0, plusarg_int("episodes", 16));
+      scan_order(1, plusarg_int("episodes", 16));
+    join
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
