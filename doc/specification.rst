@@ -510,7 +510,7 @@ Top floorplan
 
 The top is a 2:1 rectangle. Its width is four partition widths, five channels and two 2.16 um core margins, and its height is half the width, so it follows the partition's outline. The partitions stand in two rows of four, with a channel between neighbors and at each end. A channel is set to 11.9 um, so that it stays under the 12 um limit after the partitions snap to the track grid. The north row (partitions 0 to 3, pipeline 0) is mirrored so that its pins face south, and the south row (partitions 4 to 7, pipeline 1) faces north. Between the rows, the spine takes the height that the rows and the two strips leave, and the floorplan stops with an error if that is less than two channels. It is left for the distributor and spine registers, the nominee and partial buses, the write-back engine and the pending list. The parser, the response builder and the crossing are held in a 60 um wide region at the west end of the spine, beside the configuration pins.
 
-A 12 um strip along the north edge is left for the event ports and their registers. The clock and reset pins sit at the center of the north edge, with pipeline 0's event pins to the west of them and pipeline 1's to the east. A 30 um strip along the south edge is left for the QDR pin registers and the merge adders. The QDR pins spread over the middle 80% of the south edge with read and write data bits alternating, so that each merge slice can sit between its two pins, and with the request and control pins in the middle. The configuration and scan pins are on the west edge. Signals route on layers up to M7, and the top's own logic is placed at a density of 0.45. The top's floorplan check reports the utilization of its own logic.
+A 12 um strip along the north edge is left for the event ports and their registers. The clock and reset pins sit at the center of the north edge, with pipeline 0's event pins to the west of them and pipeline 1's to the east. A 30 um strip along the south edge is left for the QDR pin registers and the merge adders. The QDR pins spread over the middle 80% of the south edge with read and write data bits alternating, so that each merge slice can sit between its two pins, and with the request and control pins in the middle. The configuration and scan pins are on the west edge. A placement region holds the QDR pin registers and the merge adders in the south strip during global placement, so that read and write beats do not cross the south row of partitions. The pending list is left to the placer and sits near the spine with the write-back sequencer. Held in the strip as well, its 4,500 flops raised the mean clock latency of the top's registers from about 470 to about 720 ps at the slow corner. Signals route on layers up to M7, and the top's own logic is placed at a density of 0.35. The top's floorplan check reports the utilization of its own logic.
 
 In the first placement runs the top's die is 492.36 um x 246.18 um. The channels are 11.904 um after the snap, the spine is 51.7 um high, and the top's own logic fills 7.0% of the rows left to it.
 
