@@ -1,11 +1,12 @@
 # placement regions of the top's own logic
 # - configuration: the mgmt side and the crossing, at the west end of the spine beside the
 #   configuration pins
-# - south: the QDR port, its registers, the pending list (the partial store) and the merge
-#   adder, in the south strip beside the QDR pins. Placed free, the pending list sat in the
-#   spine, and every read and write beat crossed the south row of partitions twice on its way
-#   through the merge; in the strip only the partials, the nominee and command compares and the
-#   list's head cross it.
+# - south: the QDR port registers and the merge adder, in the south strip beside the QDR pins.
+#   Placed free, the merge sat with the pending list in the spine, and every read and write beat
+#   crossed the south row of partitions twice on its way through it. With the merge in the strip,
+#   only the list's head and the read request cross. The pending list stays near the spine: in
+#   the strip its 4,500 flops pulled the clock tree's mean latency from 468 to about 720 ps and
+#   spread the strip's registers over 217 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -72,4 +73,4 @@ make_region $block configuration $row_x [row_up [expr {$spine_bottom + $halo}]] 
 # the strip runs the core's width, below the south row's halo
 make_region $block south $row_x [row_up [$core yMin]] \
   [site_down [$core xMax]] [row_down [expr {$south_row_bottom - $halo}]] \
-  {^u_writeback/u_(pending|merge|qdr)/}
+  {^u_writeback/u_(merge|qdr)/}
