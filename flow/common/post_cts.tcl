@@ -116,6 +116,13 @@ set ::env(SETUP_SLACK_MARGIN) $::setup_margin(cts)
 set ::env(HOLD_SLACK_MARGIN) $::hold_margin
 # every scan hop needs a hold buffer at this margin, more than the default share of buffers allows
 repair_timing_helper -max_buffer_percent 60
+
+# a second hold pass
+# at the top, the first stopped (RSZ-0064) with the QDR read-data inputs 43 ps short, six hold
+# buffers into their paths, while they had over 150 ps of setup slack left
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 60 -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
