@@ -59,6 +59,8 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scc_top/post_global_place.tcl
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]
 
 # routing
+export FASTROUTE_TCL = $(REPO_ROOT)/flow/scc_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/pre_global_route.tcl
 # detailed routing stops after 20 passes, and what is left goes to the ECO stage, since the
 # first full route was still at 7 violations after six passes and two and a half hours
 export DETAILED_ROUTE_END_ITERATION = 20
