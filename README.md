@@ -63,11 +63,11 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 
 | chain | clock | flops | inverting stages | `scan_out` |
 | --- | --- | --- | --- | --- |
-| partition `scan_in` to `scan_out` | `core_clk` | 1,416 | 1,416 | inverted |
+| partition `scan_in` to `scan_out` | `core_clk` | 1,416 | 1,416 | true |
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on the partition (0 of 256 bits wrong). On the top, the `mgmt_clk` chain had its first bit wrong (1 of 256), and the core chain had not finished when the simulation's one-hour time-out ended it, on a machine shared with a routing run. The wrong bit came from the testbench: both clocks rise once before their first falling edge, where the pattern's first bit was applied, so the chain took in the idle value first. The bench now drives the first bit from the start, and the time-out is two hours. The partition passes again with the corrected bench, and the top has not been run with it yet. Before the freeze, the top's two chains passed (0 of 256 bits wrong on each) in a 48-minute run on the databases of the run "Both levels placed at 1.111 ns". The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels, with 0 of 256 bits wrong on every chain, on the placed databases of the run "Top with the merge in the south strip". The top's simulation took 73 minutes on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
