@@ -42,3 +42,32 @@ The control mutants, which had stayed at 12 of 20 against 14, now reach 15 of 20
      - 26 of 30, 15 of 20
 
 The RC table, refitted after the earlier databases were built, is the flow input that changed between the two, and setup fell by 38 ps. The cause was not isolated further. The worst path now runs from an event input port to its register. Five control mutants survive. Entries 4 and 5 of the in-flight list need more flushes in flight than a command every 32 cycles and a 112-cycle read allow. The skid holds only when a command meets a full skid, which the event rule rules out. The partition's own ``init_done`` gate never acts because the top holds a partition's traffic until it has registered ``init_done``. The bank read enable only costs power. The 12 bench runs took 35.2 s together on a loaded machine, close to the 40 s that the sign-off command allows.
+
+The project's own measurements of the rebuilt partition (``make measure MEASURE_LEVEL=scc_partition``, then ``measure-stage-margin`` and ``measure-latency`` after the RC check stopped the first run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - result
+     - verdict
+   * - utilization, placed and final
+     - 54.6% and 56.5% against 54% within 3 points
+     - pass
+   * - SLVT share of instances
+     - 18.4% against 35%
+     - pass
+   * - clock arrivals at the flops, slow corner
+     - 151.9 to 172.3 ps, mean 160.9 ps
+     - measured
+   * - RC correlation, 500 worst setup paths
+     - mean 5.48%, largest 11.58% against 5% and 10%
+     - fail
+   * - stage margin
+     - global route +132.5 ps against extracted +135.8 ps
+     - pass
+   * - event port to register-file write
+     - 8 cycles, 9 through the skid, against 9
+     - pass
+
+The RC correlation error sits mostly in the launch clock, 26.6 ps of mean difference at the launching pin against 3.1 ps after it.

@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `partition signed off <2026-12-20-scc_partition-signoff-pass.rst>`_
+     - partition
+     - sign-off, PASS
+     - +135.8 ps
+     - 0
+     - +16.9 ps
+     - 0
+     - 0
+     - 7,926 um2 die
+   * - `top with the merge in the south strip <2026-12-20-scc_top-south-strip.rst>`_
+     - top
+     - global route, repaired
+     - +20.1 ps (global-route estimate, flow SDC)
+     - 0
+     - +20.7 ps (global-route estimate)
+     - 0 after 15 extra rounds
+     - not routed
+     - 121,211 um2 die
    * - `partition first to GDS <2026-12-20-partition-route-trial.rst>`_
      - partition
      - GDS

@@ -12,19 +12,19 @@ The top after placement: eight partitions in two rows of four, the spine between
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +174.3 ps signed off on extracted parasitics; top +13.0 ps after its clock tree (flow SDC) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst), [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
-| hold at SS and FF | ≥ 0 | partition +10.8 ps (sign-off, every mode and corner); top +2.9 ps after its clock tree | same |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top +13.0 ps after its clock tree (flow SDC) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
+| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top +2.9 ps after its clock tree | same |
 | mgmt_clk | 4.0 ns | no violation at the top's clock tree | [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.7% (`make measure-vt`); top 14.8% at placement | same, [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.5% placed and 56.2% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 14.8% at placement | same, [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 17,339 after synthesis | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.22% VDD, 0.28% VSS; top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
-| RC correlation | 5% mean, 10% max | partition 6.79% mean, 14.37% largest (fails, see `signoff/pending`); top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-3.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +170.8 ps, extracted +174.3 ps; top not yet run | same |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails, see `signoff/pending`); top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps; top not yet run | same |
 | coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
