@@ -61,6 +61,7 @@ export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_ou
 # routing
 export FASTROUTE_TCL = $(REPO_ROOT)/flow/scc_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/pre_global_route.tcl
-# detailed routing stops after 20 passes, and what is left goes to the ECO stage, since the
-# first full route was still at 7 violations after six passes and two and a half hours
-export DETAILED_ROUTE_END_ITERATION = 20
+# detailed routing stops after 8 passes, and what is left goes to a scripted stage. The last
+# full route reached 18 violations in two spots of the spine after 6 passes, and pass 7 cleared
+# none of them.
+export DETAILED_ROUTE_END_ITERATION = 8

@@ -6,18 +6,18 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The top after placement: eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** The partition is routed and its full sign-off run ends OPEN: 26 checks pass, and only the control mutants (12 of 20 against 14) stay open, listed in `signoff/pending`. The top has its clock tree and global routes, and its detailed routing reached 7 violations without finishing, so the top has no sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top is placed, has its clock tree and global routes, and passes the sign-off command's function checks (design, bench, coverage, mutants). Its detailed routing reached 18 violations after six passes and made no further progress before it was stopped, so the top has no routed database and no full sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top +13.0 ps after its clock tree (flow SDC) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
-| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top +2.9 ps after its clock tree | same |
-| mgmt_clk | 4.0 ns | no violation at the top's clock tree | [top clock tree](runs/2026-12-20-scc_top-route-first.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top +20.1 ps at global route after repair (flow SDC, global-route estimate) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top routing](runs/2026-12-20-scc_top-route-second.rst) |
+| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top +20.7 ps at global route after repair | same |
+| mgmt_clk | 4.0 ns | no violation at the top's global route | [top routing](runs/2026-12-20-scc_top-route-second.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 14.8% at placement | same, [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 18.0% at placement | same, [top south strip](runs/2026-12-20-scc_top-south-strip.rst) |
 | partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
 | partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
@@ -45,7 +45,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 - the partition's flow through placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract, the top's flow through placement, the top's check and `signoff run --early` on the placed top;
 - the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), and the four-state simulation with its damaged copy (`make four-state four-state-damaged`).
 
-It passes only if every step passes, and prints `ci: N passed, N failed`. The partition's mutant check ends OPEN, which passes, because its miss is listed in `signoff/pending`. A run from a fresh clone with an empty HOME took 41 minutes on the 15-core build machine (12 passed, 0 failed), with a routing run and a simulation sharing the machine. The flow group, with the top's placement at a density of 0.35, sets that time.
+It passes only if every step passes, and prints `ci: N passed, N failed`. A run from a fresh clone with an empty HOME took 41 minutes on the 15-core build machine (12 passed, 0 failed), with a routing run and a simulation sharing the machine. The flow group, with the top's placement at a density of 0.35, sets that time.
 
 ## Four-state and scan shift simulations
 
@@ -110,7 +110,7 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Open items
 
-- The top's detailed routing converges slowly: 13,726, 2,241, 1,542, 120, 14 and 7 violations after its first six passes (about 2 hours 30 minutes on six threads), and the run ended before its last pass. The QDR port sits in the south strip, across the bottom row of partitions from the write-back engine in the spine (see the [top's record](runs/2026-12-20-scc_top-route-first.rst)). Until the top is routed, it has no sign-off run, no flat timing and no measurements.
-- The partition's control mutants (12 of 20 against 14) stay open, with the reason for each survivor in `signoff/pending`. Parts of the control logic are redundant under the interface contract (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate), and the read-request delay line has four stages more than the shortest legal QDR latency needs.
-- RC correlation misses at the partition (`signoff/pending`). The clock nets' empty neighbouring tracks give them less capacitance than the per-layer table.
-- The RC table was refitted after the current databases were built, and `make signoff` has not been run end to end.
+- The top's detailed routing stopped at 18 violations in two spots of the spine, after six passes (1 hour 48 minutes on 14 threads), and the seventh pass cleared none of them (see the [top's routing record](runs/2026-12-20-scc_top-route-second.rst)). Routing now stops after eight passes, and a scripted stage to route the nets of those spots again has still to be written. Until the top is routed, it has no full sign-off run, no flat timing and no measurements.
+- The partition's five surviving control mutants (15 of 20 caught, the bar is 14) need traffic that the interface contract rules out, or change only power: in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate, and the bank read enable. The read-request delay line has four stages more than the shortest legal QDR latency needs.
+- RC correlation misses at the partition (`signoff/pending`). The error sits mostly in the launch clock, whose nets run with empty neighbouring tracks and so have less capacitance than the per-layer table gives.
+- `make signoff` has not been run end to end. The databases were built stage by stage. The top's clock-tree database predates the second hold pass after the tree and the layer adjustments that the floorplan now stores, so a rebuild will differ from it.
