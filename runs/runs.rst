@@ -15,6 +15,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `top routing with the merge in the south strip <2026-12-20-scc_top-route-second.rst>`_
+     - top
+     - detailed route, pass 8 (stopped unfinished)
+     - +20.1 ps (global-route estimate, flow SDC)
+     - 0
+     - +20.7 ps (global-route estimate)
+     - 0
+     - 18 after passes 6 and 7
+     - 121,211 um2 die
    * - `partition signed off <2026-12-20-scc_partition-signoff-pass.rst>`_
      - partition
      - sign-off, PASS
