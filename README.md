@@ -45,7 +45,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 - the partition's flow through placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract, the top's flow through placement, the top's check and `signoff run --early` on the placed top;
 - the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), and the four-state simulation with its damaged copy (`make four-state four-state-damaged`).
 
-It passes only if every step passes, and prints `ci: N passed, N failed`. A run from a fresh clone with an empty HOME took 41 minutes on the 15-core build machine (12 passed, 0 failed), with a routing run and a simulation sharing the machine. The flow group, with the top's placement at a density of 0.35, sets that time.
+It passes only if every step passes, and prints `ci: N passed, N failed`. A run from a fresh clone with an empty HOME took 41 minutes on the 15-core build machine (12 passed, 0 failed), with the top's detailed routing sharing the machine. The flow group, with the top's placement at a density of 0.35, sets that time.
 
 ## Four-state and scan shift simulations
 
