@@ -30,6 +30,9 @@ The top with the QDR registers and the merge in the south strip (see "Top with t
    * - 7
      - 18
      - 12
+   * - 8
+     - 0
+     - 38
 
 The first pass left more violations than in the first routing attempt (13,726), although global routing now had less overflow. Nearly all the time of passes 6, 7 and 8 went into a single worker, with one thread busy and the others idle. The 18 violations that remained after pass 6 lie in two spots of the spine, about 2 um across each:
 
@@ -40,6 +43,16 @@ The first pass left more violations than in the first routing attempt (13,726), 
    Lef58CutSpacingTable bbox = (241.0080, 121.8960) Layer V4
    Short bbox = (241.0570, 116.9520) Layer M4
 
-The second spot lies on the west edge of the central channel, where the list's head and the read request turn south toward the strip. The first lies 25 um further west, among the pending list's cells. The eighth pass had run for more than 30 minutes on one busy worker when the run was stopped at the end of the working session, so the top has no routed database. There is therefore no sign-off run of the top, no flat timing and no top measurements from it. The function checks of the top were run alone on the same RTL and testbench (``signoff run signoff/scc_top.toml --only design,bench,coverage,mutants``), and all four passed.
+The second spot lies on the west edge of the central channel, where the list's head and the read request turn south toward the strip. The first lies 25 um further west, among the pending list's cells. Pass 8 cleared both spots, again on one busy worker for most of its 38 minutes, and the run went on through fill, the final report, extraction and the GDS merge (2 hours 39 minutes of detailed routing in all). No antenna violation was found.
 
-Pass 7 cleared none of the 18 violations left by pass 6, so detailed routing of the top now stops after 8 passes (``DETAILED_ROUTE_END_ITERATION``). The next step is a scripted stage on the routed database that removes the wires of the nets in these two spots and routes them again, as the partition's ECO stage does for its repaired nets.
+The flow's final report, which reads the flow SDC on the extracted parasitics, puts setup at −27.9 ps (TNS −140.1 ps) on the pending list's head registers:
+
+::
+
+   tns max -140.09
+   wns max -27.93
+   u_writeback/u_pending/head_addend[50]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+Passes 6 to 8 took 68 minutes for the last 60 violations, nearly all of it on one worker. Detailed routing of the top now stops after 8 passes (``DETAILED_ROUTE_END_ITERATION``), which this run needed, so that a run that does not converge still ends.
+
+.. image:: 2026-12-20-scc_top-final.png

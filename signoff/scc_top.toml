@@ -26,6 +26,11 @@ lef = "build/scc_partition_views/scc_partition.lef"
 gds = "build/scc_partition/results/asap7/scc_partition/eco/6_final.gds"
 lib = { slow = "build/scc_partition_views/scc_partition_slow.lib", fast = "build/scc_partition_views/scc_partition_fast.lib", typical = "build/scc_partition_views/scc_partition_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[12]", "cfg_in_data[13]", "cfg_in_data[14]", "cfg_in_data[15]"]
+reason = "the command word's bits 15:12 are reserved (write 0 in the interface), so the parser leaves them unread"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

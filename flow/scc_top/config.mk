@@ -61,7 +61,7 @@ export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_ou
 # routing
 export FASTROUTE_TCL = $(REPO_ROOT)/flow/scc_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/pre_global_route.tcl
-# detailed routing stops after 8 passes, and what is left goes to a scripted stage. The last
-# full route reached 18 violations in two spots of the spine after 6 passes, and pass 7 cleared
-# none of them.
+# detailed routing stops after 8 passes, so that a route that does not converge still ends. The
+# last full route reached 18 violations in two spots of the spine after 6 passes, kept them through
+# pass 7 and cleared them in pass 8, most of those 68 minutes on one worker.
 export DETAILED_ROUTE_END_ITERATION = 8

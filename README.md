@@ -6,25 +6,25 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The top after placement: eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top is placed, has its clock tree and global routes, and passes the sign-off command's function checks (design, bench, coverage, mutants). Its detailed routing reached 18 violations after six passes and made no further progress before it was stopped, so the top has no routed database and no full sign-off run. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top is routed to GDS, and its first full sign-off run fails on setup (−27.9 ps), slew, port skew, the scan links between partitions, the partition master that the layout took, two shorts into partitions and VDD drop, each listed in `signoff/pending`. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top +20.1 ps at global route after repair (flow SDC, global-route estimate) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top routing](runs/2026-12-20-scc_top-route-second.rst) |
-| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top +20.7 ps at global route after repair | same |
-| mgmt_clk | 4.0 ns | no violation at the top's global route | [top routing](runs/2026-12-20-scc_top-route-second.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top −27.9 ps (sign-off, 11 endpoints on the pending list's head) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top sign-off](runs/2026-12-20-scc_top-signoff-first.rst) |
+| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top passes (sign-off); flat timing at least +10.8 ps | same |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [top sign-off](runs/2026-12-20-scc_top-signoff-first.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 18.0% at placement | same, [top south strip](runs/2026-12-20-scc_top-south-strip.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 12.9% final | same, [top sign-off](runs/2026-12-20-scc_top-signoff-first.rst) |
 | partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
 | partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 17,339 after synthesis | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails, see `signoff/pending`); top not yet run | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps; top not yet run | same |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top VDD 8.45% (fails), VSS passes | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails, see `signoff/pending`); top 2.96% mean, 9.55% largest | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps; top +21.3 ps against −27.9 ps (fails) | same |
 | coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
@@ -110,7 +110,7 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Open items
 
-- The top's detailed routing stopped at 18 violations in two spots of the spine, after six passes (1 hour 48 minutes on 14 threads), and the seventh pass cleared none of them (see the [top's routing record](runs/2026-12-20-scc_top-route-second.rst)). Routing now stops after eight passes, and a scripted stage to route the nets of those spots again has still to be written. Until the top is routed, it has no full sign-off run, no flat timing and no measurements.
+- The top's first sign-off run fails on setup, slew, port skew, scan links, the partition master, two shorts and VDD drop (see the [top's sign-off record](runs/2026-12-20-scc_top-signoff-first.rst) and `signoff/pending`). The master and the shorts come from synthesizing the top with the placed partition's abstract, and go with a rebuild from synthesis. Setup and slew need a scripted repair stage on the routed top, the scan links a stitch that keeps the partitions' own order, and the VDD drop a look at the spine's grid. Detailed routing of the top took 2 hours 39 minutes on 14 threads, most of its last three passes on one worker.
 - The partition's five surviving control mutants (15 of 20 caught, the bar is 14) need traffic that the interface contract rules out, or change only power: in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate, and the bank read enable. The read-request delay line has four stages more than the shortest legal QDR latency needs.
 - RC correlation misses at the partition (`signoff/pending`). The error sits mostly in the launch clock, whose nets run with empty neighbouring tracks and so have less capacitance than the per-layer table gives.
 - `make signoff` has not been run end to end. The databases were built stage by stage. The top's clock-tree database predates the second hold pass after the tree and the layer adjustments that the floorplan now stores, so a rebuild will differ from it.
