@@ -15,14 +15,23 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `first sign-off run of the top <2026-12-20-scc_top-signoff-first.rst>`_
+     - top
+     - sign-off, FAIL (slack, electrical, clocks, equiv, rtl, macros, lvs, ir, structure)
+     - −27.9 ps
+     - −140.1 ps
+     - passes
+     - 0
+     - 0 (detailed route)
+     - 121,211 um2 die
    * - `top routing with the merge in the south strip <2026-12-20-scc_top-route-second.rst>`_
      - top
-     - detailed route, pass 8 (stopped unfinished)
+     - GDS
      - +20.1 ps (global-route estimate, flow SDC)
      - 0
      - +20.7 ps (global-route estimate)
      - 0
-     - 18 after passes 6 and 7
+     - 0 after pass 8
      - 121,211 um2 die
    * - `partition signed off <2026-12-20-scc_partition-signoff-pass.rst>`_
      - partition

@@ -6,7 +6,7 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The top after placement: eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top is routed to GDS, and its first full sign-off run fails on setup (−27.9 ps), slew, port skew, the scan links between partitions, the partition master that the layout took, two shorts into partitions and VDD drop, each listed in `signoff/pending`. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top is routed to GDS, and its first full sign-off run fails on setup (−27.9 ps), slew, port skew, the scan links between partitions, the partition master that the layout took, two shorts into partitions, VDD drop and two M4 markers, each listed in `signoff/pending`; 19 checks pass. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
@@ -110,7 +110,7 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Open items
 
-- The top's first sign-off run fails on setup, slew, port skew, scan links, the partition master, two shorts and VDD drop (see the [top's sign-off record](runs/2026-12-20-scc_top-signoff-first.rst) and `signoff/pending`). The master and the shorts come from synthesizing the top with the placed partition's abstract, and go with a rebuild from synthesis. Setup and slew need a scripted repair stage on the routed top, the scan links a stitch that keeps the partitions' own order, and the VDD drop a look at the spine's grid. Detailed routing of the top took 2 hours 39 minutes on 14 threads, most of its last three passes on one worker.
+- The top's first sign-off run fails on setup, slew, port skew, scan links, the partition master, two shorts, VDD drop and two M4 markers (see the [top's sign-off record](runs/2026-12-20-scc_top-signoff-first.rst) and `signoff/pending`). The master and the shorts come from synthesizing the top with the placed partition's abstract, and go with a rebuild from synthesis. Setup and slew need a scripted repair stage on the routed top, the scan links a stitch that keeps the partitions' own order, and the VDD drop a look at the spine's grid. Detailed routing of the top took 2 hours 39 minutes on 14 threads, most of its last three passes on one worker.
 - The partition's five surviving control mutants (15 of 20 caught, the bar is 14) need traffic that the interface contract rules out, or change only power: in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate, and the bank read enable. The read-request delay line has four stages more than the shortest legal QDR latency needs.
 - RC correlation misses at the partition (`signoff/pending`). The error sits mostly in the launch clock, whose nets run with empty neighbouring tracks and so have less capacitance than the per-layer table gives.
 - `make signoff` has not been run end to end. The databases were built stage by stage. The top's clock-tree database predates the second hold pass after the tree and the layer adjustments that the floorplan now stores, so a rebuild will differ from it.
