@@ -16,11 +16,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# setup by threshold swap alone
+# threshold swap alone
 # the three flavours share every shape but the implant, so a swap to SLVT needs no new routing.
-# Each round swaps the data cells of the worst paths to their SLVT twin.
+# Cells on the flow's dont-use list are never taken, and cells of the clock tree (any cell that
+# drives a clock net, and the clock gates) keep their flavour, so clock latency and skew stay as
+# routed. Registers are swapped like data cells: their clock pin's shape and load are the same.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dont_use {}
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  foreach cell $::env(DONT_USE_CELLS) { dict set dont_use $cell 1 }
+}
+
+# the SLVT twin of a data cell, or an empty string
+proc slvt_twin {inst} {
+  if {$inst eq "NULL" || [$inst getMaster] eq "NULL"} { return "" }
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} { return "" }
+  if {[regexp {^(ICG|TAP|FILL|DECAP)} $base]} { return "" }
+  if {[dict exists $::dont_use ${base}_ASAP7_75t_SL]} { return "" }
+  set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  return $twin
+}
+
+# setup: each round swaps the cells of the worst paths, registers included
 set target $::env(ECO_VT_TARGET)
 set swapped 0
 for {set round 0} {$round < 20} {incr round} {
@@ -32,17 +57,8 @@ for {set round 0} {$round < 20} {incr round} {
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [$inst getMaster] eq "NULL"} continue
-      set name [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} continue
-      if {[regexp {^(DFF|SDF|ICG|TAP|FILL|DECAP)} $base]} continue
-      set twin [$db findMaster ${base}_ASAP7_75t_SL]
-      if {$twin eq "NULL"} continue
-      set clock_cell 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
-      }
-      if {$clock_cell} continue
+      set twin [slvt_twin $inst]
+      if {$twin eq ""} continue
       $inst swapMaster $twin
       incr round_swaps
     }
@@ -51,7 +67,51 @@ for {set round 0} {$round < 20} {incr round} {
   puts [format "eco vt: round %d, %d paths, %d cells to SLVT, worst slack before %.1f ps" $round [llength $path_ends] $round_swaps [sta::time_sta_ui $worst]]
   if {!$round_swaps} break
 }
-puts "eco vt: $swapped cells swapped to SLVT"
+puts "eco vt: $swapped cells swapped to SLVT for setup"
+
+# slew: the driver of each net with a pin over its slew limit is swapped to SLVT, whose stronger
+# output stage shortens the transition on the same routed wire
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_swapped 0
+for {set round 0} {$round < 5} {incr round} {
+  set violators [slew_violators]
+  set round_swaps 0
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst eq "NULL"} continue
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  dict for {name inst} $drivers {
+    set twin [slvt_twin $inst]
+    if {$twin eq ""} continue
+    $inst swapMaster $twin
+    incr round_swaps
+  }
+  incr slew_swapped $round_swaps
+  puts [format "eco vt: slew round %d, %d pins over the limit, %d drivers to SLVT" $round [llength $violators] $round_swaps]
+  if {!$round_swaps} break
+}
+puts "eco vt: $slew_swapped drivers swapped to SLVT for slew"
+puts "eco vt: after"
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns

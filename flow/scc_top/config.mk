@@ -66,6 +66,12 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scc_top/post_global_place.tcl
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]
 
+# slew repair
+# extraction read the routed top's worst slews up to 37% above what repair at global route had
+# left under 85% of the limit (374 ps against 320 ps, on partition outputs and pending-list nets
+# that cross the spine), so the top's repair keeps 35% of the limit spare
+export SLEW_MARGIN = 35
+
 # routing
 export FASTROUTE_TCL = $(REPO_ROOT)/flow/scc_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/pre_global_route.tcl
