@@ -192,6 +192,21 @@ A refit from the signed-off run's routed partition before its ECO (``base/6_fina
 
 At the partition the error sits in the launch clock. The clock nets run beside empty tracks and extract at 0.148 fF/um on M4 and 0.112 fF/um on M5 in the refit, against 0.189 and 0.177 fF/um for all nets of those layers, and a per-layer table cannot give the clock nets a separate value. At the top the comparison passes, but errors of opposite sign cancel in the arrival. On the top's worst extracted path (to ``u_writeback/u_pending/head_addend[50]``) the estimate put the launch and the capture clock about 53 ps late, which cancels in the slack, and the data path 104.3 ps short, so the path read +74.8 ps at global route and −27.9 ps extracted.
 
+The fitted table lowers the resistance of M2 to M5 and the capacitance of M2 below the kit's values, so it does not only tighten what the kit gives. A table that keeps the larger of the fitted and the kit value on every layer was compared on the signed-off partition and on the top of the run "Top rebuilt from synthesis with the final partition views", with the same databases and the same ``make measure-rc`` (the table passed as ``MEASURE_RC``). Both levels then miss the limits, and the version one table stays as fitted. Release one keeps this as an open item of the flow.
+
+.. list-table:: Estimate against extraction with the fitted table and with the kit as a floor
+   :header-rows: 1
+
+   * - database
+     - fitted table, mean and largest
+     - kit floor, mean and largest
+   * - partition, "Partition signed off"
+     - 5.48%, 11.58% (fail)
+     - 6.32%, 12.56%, 82 paths over 10% (fail)
+   * - top, "Top rebuilt from synthesis with the final partition views"
+     - 2.87%, 9.46% (pass)
+     - 3.21%, 10.41%, 1 path over 10% (fail)
+
 Register file Liberty
 ~~~~~~~~~~~~~~~~~~~~~
 
