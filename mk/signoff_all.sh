@@ -39,19 +39,23 @@ step partition-abstract make TOP_CPU_LIST=0-11 partition-abstract
 # the top on 12 threads, and beside it the partition's sign-off and measurements
 step top-flow make TOP_CPU_LIST=0-11 TOP_NUM_CORES=12 \
   top-synth top-floorplan top-place top-cts top-route top-eco-vt &
+top_flow=$!
 {
   step signoff-partition taskset -c 12-14 signoff run signoff/scc_partition.toml --record --out build/signoff/scc_partition
   step measure-partition make MEASURE_CPU_LIST=12-13 measure MEASURE_LEVEL=scc_partition
 } &
+# the scan shift reads the placed databases and takes over an hour, so it starts once the top is placed
+{
+  placed=build/scc_top/results/asap7/scc_top/base/3_place.odb.stamp
+  while [ ! -f $placed ] && kill -0 $top_flow 2> /dev/null; do sleep 60; done
+  step scan-shift make TESTS_CPU_LIST=14 scan-shift
+  step scan-shift-damaged make TESTS_CPU_LIST=14 scan-shift-damaged
+} &
 wait
 
-# the top's sign-off, and beside it the views, the scan shift and the top's measurements
+# the top's sign-off, and beside it the views and the top's measurements
 step signoff-top taskset -c 0-7 signoff run signoff/scc_top.toml --record --out build/signoff/scc_top &
 step views make VIEWS_CPU_LIST=8-11 VIEWS_NUM_CORES=4 TOP_CPU_LIST=8-11 views &
-{
-  step scan-shift make TESTS_CPU_LIST=12 scan-shift
-  step scan-shift-damaged make TESTS_CPU_LIST=12 scan-shift-damaged
-} &
 {
   step measure-top make MEASURE_CPU_LIST=13-14 measure MEASURE_LEVEL=scc_top
   step measure-damaged make MEASURE_CPU_LIST=13-14 measure-damaged
