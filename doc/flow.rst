@@ -43,7 +43,7 @@ The top links to the hardened partition, which is therefore built, routed and ab
      - refit of the layer RC table from a routed partition (by hand, not part of ``kit``)
      - ``flow/kit/rc.tcl``
 
-The partition runs on CPUs 0 to 5 with six threads (``CPU_LIST``, ``NUM_CORES``), and the top and the partition views on CPUs 6 to 9 with four (``TOP_CPU_LIST``, ``TOP_NUM_CORES``). The measurements run single-threaded on CPUs 13 and 14.
+The partition runs on CPUs 0 to 5 with six threads (``CPU_LIST``, ``NUM_CORES``), and the top and the partition views on CPUs 6 to 9 with four (``TOP_CPU_LIST``, ``TOP_NUM_CORES``). The measurements run single-threaded on CPUs 13 and 14. ``make signoff`` (``mk/signoff_all.sh``) pins the partition at six threads on CPUs 0 to 5 and the top at twelve on CPUs 0 to 11, since a run repeats exactly only at the same thread count. Beside the flow it runs the simulations that read the RTL, the partition's sign-off and measurements, and, once the top is placed, the scan shift. The top's sign-off, the views and the top's measurements then run side by side.
 
 The constraints that the flow reads are ``constraints/<level>.sdc``, in which ``scan_en`` is left free so that the shift paths get hold repair. Sign-off and the stage measurements read the mode files ``<level>_func.sdc`` and ``<level>_shift.sdc``. The constraints source the sign-off command's SDC helpers (``/opt/signoff/sdc.tcl``), and the clock-tree hook and the partition views use their ``mean_clock_arrival``.
 
@@ -354,12 +354,12 @@ Placement
      - ``place_repair.tcl``
    * - ``SLEW_MARGIN`` (resize and global route)
      - 30%
-     - 15%
+     - 35%
    * - ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``
      - 0, 0
      - 2, 1
 
-The chains are stitched after the placement without pins, by location. ORFS's resize step repairs slew, capacitance and fanout, and ``place_repair.tcl`` then repairs setup to the placement margin before detailed placement. The shared slew margin of 15% covers the few nets that extraction read 4% slower than the estimate. The partition repairs 30% under the slew limit, because five of its nets still read up to 7% over it once extracted with 15%. At the top the write-back engine packed to 55 to 73% in 10 um bins at a density of 0.45, and detailed routing left 13,481 violations after its first pass, so the top is placed at 0.35. The top's cells also keep two sites of room each side in global placement and one in detailed placement. With them the second top run's first routing pass still left 23,981 violations, against 20,201 in the first run, which had 9% fewer cells. Timing-driven global placement of the top stopped in its buffering pass (RSZ-2008) once the placement regions were added, so it is off and the repair after placement and at the clock tree times the top. The legalizer treats a region as a fence and the buffers added by repair join no group, so ``post_global_place.tcl`` removes the regions once global placement has used them.
+The chains are stitched after the placement without pins, by location. ORFS's resize step repairs slew, capacitance and fanout, and ``place_repair.tcl`` then repairs setup to the placement margin before detailed placement. The shared slew margin of 15% covers the few nets that extraction read 4% slower than the estimate. The partition repairs 30% under the slew limit, because five of its nets still read up to 7% over it once extracted with 15%. The top repairs 35% under it, because extraction of its second run read its worst slews up to 374 ps against 320 ps, at least 37% above the 85% that repair at global route had left. These nets are partition outputs and pending-list nets that cross the spine. At the top the write-back engine packed to 55 to 73% in 10 um bins at a density of 0.45, and detailed routing left 13,481 violations after its first pass, so the top is placed at 0.35. The top's cells also keep two sites of room each side in global placement and one in detailed placement. With them the second top run's first routing pass still left 23,981 violations, against 20,201 in the first run, which had 9% fewer cells. Timing-driven global placement of the top stopped in its buffering pass (RSZ-2008) once the placement regions were added, so it is off and the repair after placement and at the clock tree times the top. The legalizer treats a region as a fence and the buffers added by repair join no group, so ``post_global_place.tcl`` removes the regions once global placement has used them.
 
 Clock tree
 ~~~~~~~~~~
@@ -419,7 +419,7 @@ ECO
 
 ``make partition-eco`` runs ``flow/common/eco.tcl`` on the routed partition and writes the result as the fill stage of the flow variant ``eco``, whose final report and GDS are the ones signed off. The stage reads the routed database with its SPEF and repairs slew, capacitance and fanout against the extracted parasitics with a 10% slew margin (``ECO_SLEW_MARGIN``). Hold is repaired as well when ``ECO_HOLD`` is set. An incremental detailed route stopped on an untouched scan pin without an access point (DRT-1231), so the stage removes every signal and clock wire and routes them again on the incremental global routes before fill.
 
-``make top-eco`` runs the same script on the routed top with a setup repair to 10 ps (``ECO_SETUP``), and there it routes again only the nets whose cells were added, resized or moved, and the nets that detailed routing left in violation (``ECO_DRC_REPORT``). Its first use was stopped in its first routing pass (see the run record "Top rebuilt from synthesis with the final partition views"). ``make top-eco-vt`` runs ``flow/common/eco_vt.tcl``, which swaps the data cells of the worst setup paths to their SLVT twin, round by round, until the worst slack reaches ``ECO_VT_TARGET`` or no path holds an LVT or RVT data cell. The flavours share every shape but the implant, so the swap needs no new routing, and its result (flow variant ``eco_vt``) is the top's final database.
+``make top-eco`` runs the same script on the routed top with a setup repair to 10 ps (``ECO_SETUP``), and there it routes again only the nets whose cells were added, resized or moved, and the nets that detailed routing left in violation (``ECO_DRC_REPORT``). Its first use was stopped in its first routing pass (see the run record "Top rebuilt from synthesis with the final partition views"). ``make top-eco-vt`` runs ``flow/common/eco_vt.tcl``, which swaps the cells of the worst setup paths to their SLVT twin, round by round, until the worst slack reaches ``ECO_VT_TARGET`` or no path holds an LVT or RVT cell that may be swapped. It then swaps the driver of every net with a pin over its slew limit, again until none is left to swap. Cells that drive a clock net, clock gates and the cells of the dont-use list keep their flavour, and the scan flops in use are all on that list. The flavours share every shape but the implant, so the swap needs no new routing, and its result (flow variant ``eco_vt``) is the top's final database. On the second top run's routed database it swapped 53 cells for setup (−70.0 to −31.4 ps) and 9 drivers for slew, which took the slew misses at the slow corner from 46 to 32 pins. Of the remaining 32, 8 are driven by outputs of ``u_part5`` (``rsp_partial``), 11 by scan flops of the pending list, whose SLVT twin is on the dont-use list, and 13 by buffers and gates that are already SLVT.
 
 Partition views
 ~~~~~~~~~~~~~~~
