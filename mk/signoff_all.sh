@@ -42,7 +42,7 @@ step top-flow make TOP_CPU_LIST=0-11 TOP_NUM_CORES=12 \
 top_flow=$!
 {
   step signoff-partition taskset -c 12-14 signoff run signoff/scc_partition.toml --record --out build/signoff/scc_partition
-  step measure-partition make MEASURE_CPU_LIST=12-13 measure MEASURE_LEVEL=scc_partition
+  step measure-partition make -k MEASURE_CPU_LIST=12-13 measure MEASURE_LEVEL=scc_partition
 } &
 # the scan shift reads the placed databases and takes over an hour, so it starts once the top is placed
 {
@@ -57,8 +57,8 @@ wait
 step signoff-top taskset -c 0-7 signoff run signoff/scc_top.toml --record --out build/signoff/scc_top &
 step views make VIEWS_CPU_LIST=8-11 VIEWS_NUM_CORES=4 TOP_CPU_LIST=8-11 views &
 {
-  step measure-top make MEASURE_CPU_LIST=13-14 measure MEASURE_LEVEL=scc_top
-  step measure-damaged make MEASURE_CPU_LIST=13-14 measure-damaged
+  step measure-top make -k MEASURE_CPU_LIST=13-14 measure MEASURE_LEVEL=scc_top
+  step measure-damaged make -k MEASURE_CPU_LIST=13-14 measure-damaged
 } &
 wait
 
