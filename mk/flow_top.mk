@@ -104,7 +104,7 @@ top-eco: kit
 # threshold ECO on the routed top: the data cells of the worst setup paths swapped to SLVT, which
 # needs no new routing, written as the fill stage of the flow variant eco_vt
 TOP_ECO_VT = $(TOP_WORK)/results/asap7/scc_top/eco_vt
-TOP_ECO_VT_SETTINGS = ECO_VT_TARGET=5
+TOP_ECO_VT_SETTINGS = ECO_VT_TARGET=5 ECO_VT_HOLD_FLOOR=10
 top-eco-vt: kit
 	mkdir -p $(TOP_ECO_VT)
 	@$(STAMP) check $(TOP_ECO_VT)/6_final.gds $(TOP_ECO_VT_SETTINGS) $(TOP_RESULTS)/6_final.odb \

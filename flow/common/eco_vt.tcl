@@ -45,7 +45,22 @@ proc slvt_twin {inst} {
   return $twin
 }
 
-# setup: each round swaps the cells of the worst paths, registers included
+# a faster cell also shortens the hold paths through it, so a swap that takes the worst hold
+# slack under the floor is undone
+set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $::env(ECO_VT_HOLD_FLOOR))}]
+set undone 0
+proc swap_to {inst twin} {
+  set master [$inst getMaster]
+  $inst swapMaster $twin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_floor} {
+    $inst swapMaster $master
+    incr ::undone
+    return 0
+  }
+  return 1
+}
+
+# setup: each round swaps the cells of the worst paths
 set target $::env(ECO_VT_TARGET)
 set swapped 0
 for {set round 0} {$round < 20} {incr round} {
@@ -54,14 +69,18 @@ for {set round 0} {$round < 20} {incr round} {
   set round_swaps 0
   set path_ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
                    -slack_max $target -sort_by_slack]
+  # the paths are read in full before any swap, since a timing update frees them
+  set candidates {}
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      set twin [slvt_twin $inst]
-      if {$twin eq ""} continue
-      $inst swapMaster $twin
-      incr round_swaps
+      if {$inst ne "NULL"} { dict set candidates [$inst getName] $inst }
     }
+  }
+  dict for {name inst} $candidates {
+    set twin [slvt_twin $inst]
+    if {$twin eq ""} continue
+    if {[swap_to $inst $twin]} { incr round_swaps }
   }
   incr swapped $round_swaps
   puts [format "eco vt: round %d, %d paths, %d cells to SLVT, worst slack before %.1f ps" $round [llength $path_ends] $round_swaps [sta::time_sta_ui $worst]]
@@ -102,14 +121,14 @@ for {set round 0} {$round < 5} {incr round} {
   dict for {name inst} $drivers {
     set twin [slvt_twin $inst]
     if {$twin eq ""} continue
-    $inst swapMaster $twin
-    incr round_swaps
+    if {[swap_to $inst $twin]} { incr round_swaps }
   }
   incr slew_swapped $round_swaps
   puts [format "eco vt: slew round %d, %d pins over the limit, %d drivers to SLVT" $round [llength $violators] $round_swaps]
   if {!$round_swaps} break
 }
 puts "eco vt: $slew_swapped drivers swapped to SLVT for slew"
+puts [format "eco vt: %d swaps undone, each would have taken hold under %.1f ps" $undone $hold_floor]
 puts "eco vt: after"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
