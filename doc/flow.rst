@@ -3,7 +3,7 @@ Implementation flow
 
 Both levels, ``scc_partition`` and ``scc_top``, are built with OpenROAD-flow-scripts (ORFS) on the ASAP7 platform in ``$FLOW_HOME``. Each level's ``config.mk`` includes ``flow/common/common.mk``, which holds the settings that the two levels share, and then sets its outline, floorplan scripts and the few settings that differ. The kit setup in ``flow/kit`` is built by script from the installed kit and is read by both levels without per-run edits. The kit setup scripts, the cell lists, the layer RC table, the stage margins and the stage settings below make up flow version one.
 
-Version one is not released yet. The release will name the commit that it is made from.
+Version one is the flow of commit ``1c79949``, from which the run "Release 1.0" was made with ``make signoff`` on a clean clone. Later commits change the threshold ECO's hold check and ``make signoff``'s measurement step (see `Limits of version one`_).
 
 The installed tools are OpenROAD 26Q2 and Yosys 0.69. Nothing from the kit is copied into the repository. The cell lists and the RC table are written from it, and the register file's Liberty copy is written into ``build/kit`` at build time.
 
@@ -497,6 +497,18 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +132.5 ps
      - +135.8 ps
      - ``make measure-stage-margin MEASURE_LEVEL=scc_partition`` on the run's databases
+   * - partition, "Release 1.0" (six threads)
+     - +188.1 ps
+     - +132.1 ps
+     - +132.5 ps
+     - +135.8 ps
+     - the same measurement, on the release run's databases
+   * - partition, "Partition repeated on eight and two threads", two runs
+     - +188.1 ps
+     - +132.1 ps
+     - +132.5 ps
+     - +135.8 ps
+     - the same measurement, in each run
    * - top, "Top routing with the merge in the south strip"
      - +42.2 ps
      - +20.8 ps
@@ -509,8 +521,14 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +32.0 ps
      - −70.0 ps routed, −31.4 ps after the threshold ECO
      - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
+   * - top, "Release 1.0"
+     - +35.5 ps
+     - +3.7 ps
+     - +23.8 ps
+     - +5.7 ps after the threshold ECO (−6.1 ps routed, in the flow's report with the flow constraints)
+     - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
 
-Eight partition runs and two top runs reached GDS. One partition run and two top runs have a figure at all three stages, and three more partition runs have one stage figure beside the extracted WNS. The target of a table covering at least three full runs per level is therefore not met, at either level. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
+Eleven partition runs and three top runs reached GDS. Four partition runs and three top runs have a figure at all three stages, so the table covers at least three full runs at each level. The four partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). The three top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
 
 .. list-table:: Stage WNS less extracted WNS, against the margin set
    :header-rows: 1
@@ -543,22 +561,32 @@ Eight partition runs and two top runs reached GDS. One partition run and two top
      - +91.5 ps
      - +61.7 ps
      - +102.0 ps (fail)
+   * - partition, "Release 1.0" and its two repeats
+     - +52.3 ps
+     - −3.7 ps
+     - −3.3 ps (pass)
+   * - top, "Release 1.0"
+     - +29.8 ps
+     - −2.0 ps
+     - +18.1 ps (pass)
    * - margin in ``margins.tcl``
      - 40 ps
      - 25 ps
      - 20 ps
 
-The setup margins do not follow from this table. They are the values of the first flow commit, set before any routed run existed, and no run has changed them since. In the partition, setup repair found no violation at any stage of the signed-off run, and from the clock tree on the extracted WNS lies 3.3 to 3.7 ps above the estimate. These runs show that the partition's estimates are close and slightly pessimistic, and they say nothing about the size of a margin. The top is the only level where setup repair worked against the margins. In its logs, repair after placement ended at +41.8 ps against 40, repair after the clock tree at +27.9 ps against 25 before hold repair left +20.8 ps, and repair after global route at +20.1 ps against 20. There the extracted WNS lies 48.7 ps below the clock-tree figure and 49.3 ps below the global-route figure, about twice the margins set. Taken step by step, as the comment in ``margins.tcl`` puts it, the top lost 21.4 ps from placement to the clock tree, gained 0.5 ps at global route and lost 49.3 ps to extraction. The signed-off partition lost 56.0 ps from ideal to propagated clocks and gained after that.
+The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one (the release and the partition's repeats), the WNS lost from global route to extraction is at most 18.1 ps, under the 20 ps global-route margin, and from the clock tree on the extracted WNS of either level lies within 4 ps of the estimate. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were.
 
-A larger global-route margin would only move the top's extracted WNS, not the 49.3 ps gap that the target limits to 20 ps. On the path that sets the extracted WNS, the gap comes from the data path, whose global-route estimate was 104.3 ps short (see `Layer RC table`_). With one complete run per level, the table gives no spread from which to size a margin.
+The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 
 The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed run has been positive (partition +10.8 to +23.4 ps, top +14.7 ps).
 
 Limits of version one
 ---------------------
 
-- The stage-margin table has one complete partition run and two complete top runs, against at least three per level.
-- At the top the extracted WNS lies 49.3 ps (first run) and 102.0 ps (second run) below the global-route figure, against 20 ps allowed.
-- RC correlation fails at the partition (5.48% mean, 11.58% largest) and passes at the top.
+- The threshold ECO of version one swaps cells to SLVT without looking at hold. In the release run it took the top's hold to −7.2 ps at FF in sign-off. From commit ``2d51be6`` it undoes any swap that takes hold under 10 ps, which on the release's routed top gave +6.9 ps at FF in sign-off with setup still met.
+- ``make signoff`` of version one stops the measurements at the first that fails. From commit ``69acea6`` it runs every measurement.
+- Detailed routing of the top leaves 138 violations in one patch of the spine, east of the middle channel, and the clock tree leaves ``core_clk`` port skew at 71.0 ps (see the run record "Release 1.0").
+- RC correlation fails at both levels in the release run (partition 5.48% mean and 11.58% largest, top 3.72% and 12.95%).
+- The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (see `Layer RC table`_).
 - The RC table is fitted to the partition alone, and M7 keeps the kit's values.
-- The top's clock-tree database predates the second hold pass after the tree and the layer adjustments that the floorplan now stores, so a rebuild with version one will differ from the top run in the tables.
+- The partition's four full runs repeat one result, so the table gives the partition no spread.

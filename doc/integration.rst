@@ -3,7 +3,7 @@ Integration
 
 The chip places four copies of ``scc_top``, one for each pair of packet pipelines. Each copy is a hard block of 492.364 um x 246.182 um that contains eight placed copies of the hardened ``scc_partition`` and the top's own logic. Signals route inside the block on M1 to M7, and M8 and M9 carry its power mesh. The block's supply pins are the M9 straps of that mesh, and its signal pins lie on the north, south and west edges. The east edge has no pins.
 
-The block is not signed off (see the README). The pin positions, clock latencies and timing figures below come from the routed database of the run "Top routing with the merge in the south strip", and the IR-drop and power figures from the run "First sign-off run of the top" on the same database. Figures that will move with the final run name their run.
+The block is not signed off (see the README). The figures below come from the run "Release 1.0", one ``make signoff`` from a clean checkout. The pin positions and clock latencies were read from its final database of the top, and the timing, IR-drop and power figures come from its sign-off of both levels. A figure from another run names that run.
 
 Outline
 -------
@@ -37,7 +37,7 @@ The abstract (``scc_top.lef``) obstructs the layers M1 to M9 over the whole die 
 Pin map
 -------
 
-Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge, at a pitch of 0.096 um. The pin placer keeps each group together at that pitch, so a group takes only the width its pins need (30.2 um for the QDR port, 2.6 um for an event port). The positions are the pin centers along the edge, read with OpenROAD from the placed database of the run "Top routing with the merge in the south strip" (pins are placed after global placement, so the floorplan database holds the supply pins only). The final database and the written LEF have the same positions. Since that run the flow places the QDR pins one by one at an even pitch from 10% to 90% of the south edge (about 1.25 um apart), so their positions in the next hand-off differ from the table; the event and configuration pins are placed as before.
+Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge. The event, clock, reset, configuration and scan pins are kept together in their groups at a pitch of 0.096 um, so an event port takes 2.6 um of the north edge. The QDR pins are placed one by one from 10% to 90% of the south edge, 1.248 um to 1.296 um apart, in the order of the table. The positions are the pin centers along the edge, read with OpenROAD from the final database of the top in Release 1.0 by ``make integration-figures``, which also lists every pin in ``build/integration/pins.tsv``. Pins are placed after global placement, so the floorplan database holds the supply pins only. The written LEF has the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -61,31 +61,31 @@ Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084
    * - north
      - ``ev1_valid``, ``ev1_length[13:0]``, ``ev1_index[10:0]``, ``ev1_color[1:0]``, in the same order
      - M5
-     - x = 363.948 to 366.540 um
+     - x = 358.572 to 361.164 um
    * - south, west to east
      - ``qdr_rd_data[0]``, ``qdr_wr_data[0]``, ``qdr_rd_data[1]``, ``qdr_wr_data[1]`` and so on to bit 71
      - M5
-     - x = 231.084 to 244.812 um
+     - x = 49.884 to 228.684 um
    * - south
      - ``qdr_rd_valid``, ``qdr_rd_addr[0:11]``, ``qdr_rd_data_valid``, ``qdr_wr_valid``, ``qdr_wr_addr[0:11]``
      - M5
-     - x = 244.908 to 247.404 um
+     - x = 229.932 to 262.428 um
    * - south
      - read and write data bits 72 to 143, alternating as above
      - M5
-     - x = 247.500 to 261.228 um
+     - x = 263.676 to 442.524 um
    * - west, north to south
      - ``cfg_in_data[0:31]``, ``cfg_in_last``, ``cfg_in_ready``, ``cfg_in_valid``
      - M4
-     - y = 142.188 to 138.924 um
+     - y = 130.188 to 126.924 um
    * - west
      - ``cfg_out_data[0:31]``, ``cfg_out_last``, ``cfg_out_ready``, ``cfg_out_valid``
      - M4
-     - y = 138.828 to 135.564 um
+     - y = 126.828 to 123.564 um
    * - west
      - ``scan_en``, ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]``
      - M4
-     - y = 135.468 to 135.084 um
+     - y = 123.468 to 123.084 um
    * - supply
      - ``VDD`` straps
      - M9
@@ -153,6 +153,8 @@ A budget counts from the mean clock arrival at the block's registers. The constr
 
 The event and QDR inputs go straight to their pin registers, and each output comes straight from a register, so the chip can time these ports against the Liberty views alone. The QDR budget is the tight one, because the controller and its PHY sit at the die edge. The chip's part of each QDR path, from its register to the pin or from the pin to its register, must fit in 720 ps at the slow corner.
 
+With minimum delays of 0, Release 1.0 misses hold at the fast corner by up to 7.2 ps on four QDR read data inputs (``qdr_rd_data[119]``, ``qdr_rd_data[120]``, ``qdr_rd_data[123]`` and ``qdr_rd_data[134]``), in both modes. The threshold ECO made the hold paths of these inputs faster.
+
 Clocks
 ------
 
@@ -160,43 +162,49 @@ Clocks
 
 The chip's tree must therefore aim each block's clock pin at the chip's mean register latency less the block's mean register latency. The block does the same with its partitions: their pins are delayed until the pin latency plus the partition's mean meets the top's mean. The views folder holds the block's mean for each clock and corner (``scc_top_<corner>.latency``).
 
-.. list-table:: Clock latency from the block's clock pin, midway between early and late, run "Top routing with the merge in the south strip"
+.. list-table:: Clock latency from the block's clock pin, midway between early and late, run "Release 1.0"
    :header-rows: 1
 
    * - clock and registers
      - slow
      - typical
      - fast
-   * - ``core_clk``, mean of the top's registers
-     - 428.6 ps
-     - 326.9 ps
-     - 271.0 ps
+   * - ``core_clk``, mean of the top's registers (5,473)
+     - 433.3 ps
+     - 331.0 ps
+     - 274.8 ps
    * - ``core_clk``, event port registers (56)
-     - 353.8 to 406.9 ps, mean 386.6 ps
-     - 276.1 to 321.1 ps
-     - 233.1 to 274.3 ps
+     - 380.3 to 504.3 ps, mean 442.0 ps
+     - 293.1 to 400.1 ps, mean 345.6 ps
+     - 245.3 to 343.1 ps, mean 292.6 ps
    * - ``core_clk``, QDR input registers (145)
-     - 386.8 to 433.2 ps, mean 405.3 ps
-     - 296.0 to 335.6 ps
-     - 246.6 to 282.9 ps
+     - 406.8 to 485.4 ps, mean 443.7 ps
+     - 313.7 to 377.5 ps, mean 344.3 ps
+     - 262.6 to 318.9 ps, mean 290.0 ps
    * - ``core_clk``, QDR output registers (170)
-     - 386.6 to 422.1 ps, mean 405.6 ps
-     - 295.9 to 327.5 ps
-     - 246.5 to 276.3 ps
-   * - ``core_clk``, partition clock pins
-     - 285.3 to 308.1 ps
-     - 218.5 to 241.5 ps
-     - 181.8 to 204.9 ps
-   * - ``mgmt_clk``, mean of all its registers
-     - 216.7 ps
-     - 171.7 ps
-     - 147.4 ps
-   * - ``mgmt_clk``, registers behind the configuration inputs (73) and outputs (35)
-     - 197.6 to 257.3 ps
-     - 155.8 to 208.2 ps
-     - 132.3 to 181.5 ps
+     - 392.9 to 485.4 ps, mean 441.2 ps
+     - 303.0 to 377.5 ps, mean 342.2 ps
+     - 253.4 to 318.8 ps, mean 288.1 ps
+   * - ``core_clk``, partition clock pins (8)
+     - 274.8 to 324.2 ps, mean 306.2 ps
+     - 211.5 to 248.2 ps, mean 234.7 ps
+     - 177.2 to 205.6 ps, mean 195.1 ps
+   * - ``mgmt_clk``, mean of all its registers (108)
+     - 227.3 ps
+     - 176.4 ps
+     - 148.7 ps
+   * - ``mgmt_clk``, registers behind the configuration inputs (73)
+     - 209.3 to 242.3 ps
+     - 163.8 to 188.2 ps
+     - 139.5 to 159.1 ps
+   * - ``mgmt_clk``, registers behind the configuration outputs (35)
+     - 209.3 to 241.6 ps
+     - 163.8 to 187.4 ps
+     - 139.5 to 158.3 ps
 
-The figures leave out the driving cell of the clock pin, as the views do. With the ``BUFx2_ASAP7_75t_R`` of the constraints the ``core_clk`` mean at the slow corner is 449.1 ps. The partitions' own mean register latency is 125.0 ps at the slow corner (96.6 ps typical, 81.5 ps fast), so their registers meet the top's mean within about 20 ps. The event port registers are clocked up to 75 ps ahead of the mean, more than sign-off allows for port registers (55.6 ps), which is an open item of the block.
+The figures leave out the driving cell of the clock pin, as the views do, and the means are those of the views' latency files. With the ``BUFx2_ASAP7_75t_R`` of the constraints, sign-off puts the ``core_clk`` mean at the slow corner at 455.5 ps. The partitions' own mean register latency is 125.0 ps at the slow corner (96.6 ps typical, 81.5 ps fast), so their registers are clocked close to the top's mean.
+
+The event port registers are clocked up to about 71 ps behind the mean (504.3 ps against 433.3 ps at the slow corner). Sign-off allows port registers 55.6 ps, so it counts a miss of the ``core_clk`` port skew at every corner. At the slow corner 25 of the 372 port registers are over, all of them event port registers, and the worst is 71.0 ps late.
 
 Resets
 ------
@@ -282,28 +290,25 @@ The chip feeds each block at bumps on its M9 straps. Sign-off of the block takes
 
 The static IR-drop limit of the block is 2.5% per rail, measured from the bumps. Because a partition's grid hangs from the top's, the two drops add, and the limit is shared out as 0.5% within the partition and 2.0% within the top. Drop between the chip's supply and the bumps is outside this limit and must be budgeted by the chip.
 
-.. list-table::
+.. list-table:: Worst static IR drop, run "Release 1.0"
    :header-rows: 1
 
    * - level
      - VDD
      - VSS
-     - run
    * - partition (limit 0.5%)
-     - 0.21%
-     - 0.22%
-     - "Partition signed off"
+     - 0.21% (1.47 mV)
+     - 0.22% (1.51 mV)
    * - top (limit 2.0%)
-     - 8.45% (59.2 mV), fails
-     - within 2.0%
-     - "First sign-off run of the top"
+     - 1.68% (11.8 mV)
+     - 1.49% (10.4 mV)
 
-The top's VDD drop lies in the spine under the pending list and is an open item. The block drew 152.3 mW in the same run from the activity of the testbench's sustained workload, 108 mW of it the 72 register files at the specification's 1.5 mW each.
+The block drew 152.7 mW in the same run from the activity of the testbench's sustained workload. Sign-off counts each partition with the 18.06 mW of its own run, so the eight partitions account for 144.4 mW, and the 72 register files in them for 108 mW at the specification's 1.5 mW each.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is in ``build/scc_top/results/asap7/scc_top``, taken from the flow variant ``eco`` once that stage has run and from ``base`` before. ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. Both levels took 11 minutes on two threads, 3 of them for the partition.
+``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is its threshold ECO's (``build/scc_top/results/asap7/scc_top/eco_vt``). ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. In Release 1.0 both levels took 718 s on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +334,9 @@ Each corner is written in a separate OpenROAD session, because with several corn
 
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``), so the three SPEF files carry the same extraction under their corner's name and differ only in their header. They match the flow's own ``6_final.spef`` line for line.
 
-The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read on the level's final database with its SPEF, and at the top with the partition views, they give the sign-off figures again:
+The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read on the level's final database with its SPEF, and at the top with the partition views, they give the partition's sign-off figures again. At the top, setup agrees with sign-off and hold differs by a few picoseconds.
 
-.. list-table:: ``report_worst_slack`` over the three corners, read back from the views
+.. list-table:: ``report_worst_slack`` over the three corners, read back from the views of Release 1.0
    :header-rows: 1
 
    * - level and mode
@@ -341,23 +346,23 @@ The SDC files are written from a session that holds the extractions of all three
    * - partition, func
      - +135.81 ps
      - +16.92 ps
-     - +135.8 ps and +16.9 ps ("Partition signed off")
+     - +135.8 ps and +16.9 ps
    * - partition, shift
      - +9,024.81 ps
      - +16.92 ps
-     - shift mode passed in the same run
+     - shift mode passed
    * - top, func
-     - −27.93 ps
-     - +14.68 ps
-     - −27.9 ps and +14.7 ps ("First sign-off run of the top")
+     - +5.73 ps
+     - −7.04 ps
+     - +5.7 ps and −7.2 ps
    * - top, shift
-     - +764.72 ps
-     - +3.66 ps
-     - shift mode passed in the same run
+     - +732.59 ps
+     - −9.26 ps
+     - +732.6 ps and −7.2 ps
 
 The chip times each block with ``scc_top_<corner>.lib``, from the block's clock pins as described under `Clocks`_. For a flat run, ``scc_top.v`` and ``scc_partition.v`` are linked together, ``scc_top_<corner>.spef`` is read for the block and ``scc_partition_<corner>.spef`` once for each partition with ``-path u_part0`` to ``-path u_part7``. The partition's views are needed for the block's own sessions and for that flat run, and not for the chip's placement.
 
-The views written from the run "Top routing with the merge in the south strip" carry that run's open items. The top took its partition master from the placed partition's abstract, so its LEF of the partition differs from the final one in 12 places and its GDS has two shorts into ``u_part0`` and ``u_part1``. Setup at the slow corner misses by 27.9 ps. A rebuild of the top from synthesis with the final partition views removes the first two, and the views must be written again from it.
+The views of Release 1.0 carry that run's open items. Hold at the fast corner misses by 7.2 ps on four QDR read data inputs (see `Port timing budgets`_). Sign-off's trace of the top's GDS finds 24 shorts, all in the spine at x = 253 to 257 um and y = 118 to 132 um, where the pending list's gated entry clocks and the write-back engine's nets meet the traffic from the channel between ``u_part5`` and ``u_part6``. The DRC deck, run on 250 of the die's 1,250 windows, fails five rules of M4, V4 and V5 in the same patch.
 
 Estimates
 ---------
@@ -371,7 +376,7 @@ The register file ``fakeregfile_128x64`` is an abstract model of the kit: a LEF,
      - what it rests on
    * - setup and hold inside the partition, and the partition's clock latency
      - the typical-only timing view with a 10% derate at every corner, and the register files' 25 fF clock pins
-   * - block power (152.3 mW) and the IR drop at both levels
+   * - block power (152.7 mW) and the IR drop at both levels
      - 1.5 mW for each register file, in place of the power tables of the kit's view
    * - DRC and LVS results of the block's GDS
      - the register files' cells are empty in the GDS, so nothing inside them is checked

@@ -15,6 +15,33 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.0 <2026-12-21-release-1.0.rst>`_
+     - top
+     - make signoff from a clean clone, SIGNOFF FAIL (hold, clocks, routing, lvs)
+     - +5.7 ps after the threshold ECO (−6.1 ps before it)
+     - 0
+     - −7.2 ps at FF (fails)
+     - 0
+     - 138 (detailed route, 9 passes, 2 h 35 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.0 <2026-12-21-release-1.0.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +135.8 ps
+     - 0
+     - passes
+     - 0
+     - 0
+     - 7,926 um2 die
+   * - `partition repeated on eight and two threads <2026-12-21-scc_partition-repeats.rst>`_
+     - partition
+     - two full runs to the ECO's GDS, stage margin measured
+     - +135.8 ps
+     - 0
+     - 
+     - 0
+     - 0
+     - 
    * - `top rebuilt from synthesis with the final partition views <2026-12-20-scc_top-rebuild.rst>`_
      - top
      - sign-off after the threshold ECO, open on slack and electrical, FAIL on 2 routing shorts

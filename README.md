@@ -2,30 +2,31 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-20-scc_top-rebuild-final.png)
+![scc_top routed](runs/2026-12-21-release-1.0-top-small.png)
 
-The routed top of the run "Top rebuilt from synthesis with the final partition views": eight partitions in two rows of four, the spine between them, the QDR port at the south edge and the configuration unit at the west end.
+The routed top of release 1.0: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Status: not signed off.** The partition is signed off: its full sign-off run ends in SIGNOFF PASS. The top was rebuilt from synthesis with the partition's final views and signed off after a threshold ECO (run "Top rebuilt from synthesis with the final partition views"). It still misses setup by 31.4 ps on 4 endpoints, slew on 46 pins at SS and 2 routing shorts, each listed in `signoff/pending` with the other open items below. Port skew, clock slew, IR drop, the scan links, the partition master and the proofs against the RTL now pass.
+**Release 1.0, made from commit `1c79949`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.0.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL: setup, slew, IR drop, the scan links, the proofs against the RTL, the bench, coverage and mutants pass, and it misses hold at FF by 7.2 ps, `core_clk` port skew (71.0 ps against 55.6 ps) and clock slew at TT, and has 24 shorts and 20 DRC markers in one patch of the spine. Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of that commit ([Implementation flow chapter](doc/flow.rst)).
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps signed off on extracted parasitics; top −31.4 ps (sign-off, 4 endpoints, after the threshold ECO; −70.0 ps before it) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| hold at SS and FF | ≥ 0 | partition +16.9 ps (sign-off, every mode and corner); top +19.3 ps (sign-off); flat timing at least +19.2 ps in every mode and corner | same |
-| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.4% (`make measure-vt`); top 14.4% final (after the threshold ECO) | same, [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps; top +5.7 ps after the threshold ECO (−6.1 ps before it, flow report) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| hold at SS and FF | ≥ 0 | partition +16.9 ps; top −7.2 ps at FF on 4 QDR input endpoints (fails, caused by the threshold ECO); flat timing −7.2 ps functional and −10.2 ps shift at FF (fails) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.4%, top 14.1% after the threshold ECO (`make measure-vt`) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (the release rebuilt the same placement) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top 1.69% VDD (11.8 mV), 1.49% VSS | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails after three attempts, see `signoff/pending`); top 2.87% mean, 9.46% largest (passes) | [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps; top: global route +32.0 ps, extracted −70.0 ps before the ECO and −31.4 ps after it (fails) | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst), [top rebuilt](runs/2026-12-20-scc_top-rebuild.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top 1.68% VDD (11.8 mV), 1.49% VSS | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails after three attempts, see `signoff/pending`); top 3.72% mean, 12.95% largest (fails; 2.87% and 9.46% in the previous run) | [release 1.0](runs/2026-12-21-release-1.0.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps (passes); top: global route +23.8 ps, extracted +5.7 ps after the threshold ECO (passes, 18.1 ps; −6.1 ps before the ECO) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in the release at both levels) |
+| power | recorded | partition 18.1 mW, top 152.7 mW with its eight partitions | [release 1.0](runs/2026-12-21-release-1.0.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -83,7 +84,7 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels, with 0 of 256 bits wrong on every chain, on the placed databases of the run "Top with the merge in the south strip". The top's simulation took 73 minutes on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels in the release run, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
@@ -98,12 +99,13 @@ The chain lengths are those of the frozen RTL's placed databases. `make scan-shi
 | `make partition-abstract` | LEF and one Liberty view per corner, each in a session of its own, of the final partition (`PARTITION_STAGE=3_place` for the placed one) |
 | `make top-synth top-floorplan top-place top-cts top-route top-check` | the same for `scc_top` (`CHECK_FLOORPLANNING=1` lets the check read a database before detailed placement) |
 | `make top-eco` | the ECO stage on the routed top: slew, capacitance and setup repaired against its extraction, only the changed nets routed again (flow variant `eco`) |
-| `make top-eco-vt` | the threshold ECO on the routed top: data cells of the worst setup paths swapped to SLVT, which needs no new routing (flow variant `eco_vt`, whose final database is signed off) |
+| `make top-eco-vt` | the threshold ECO on the routed top: cells of the worst setup paths and drivers of nets over the slew limit swapped to SLVT, which needs no new routing, and each swap undone if hold falls under 10 ps (flow variant `eco_vt`, whose final database is signed off) |
 | `make views` | the hand-off views of both levels from their final databases under `build/views/LEVEL/`: GDS, LEF, Liberty at slow, fast and typical (one session a corner), Verilog netlist, SPEF for each corner and the resolved SDC of each mode (see the Integration chapter) |
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and every own check (hours, outside CI; not yet run end to end) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (4 h 51 min for release 1.0, outside CI) |
+| `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
 
@@ -127,12 +129,17 @@ Every stage saves its database under `build/`, which is a link to a folder outsi
 
 The RTL is frozen from the commit that added this section. The last changes before it came from the second review of the plan (a command that ends in the first cycle of a core reset, and the scheduler's sweep of stale summary bits, see the Design review chapter). From now on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
 
-## Open items
+## Closed and open items
 
-- The top misses setup by 31.4 ps at SS on 4 endpoints, from the pending list's entry addresses through the nominee compare and the flush decision to `last_entry`, and slew on 46 pins of the write-back engine (see the [run record](runs/2026-12-20-scc_top-rebuild.rst)). Extraction read that path 102 ps worse than the global-route estimate, because the write-back engine is packed in the middle of the spine and every wire to the south strip runs through one channel. The QDR pins are now spread over the middle 80% of the south edge, as the specification places them, which spread the crossing over three channels in a trial to global route. Detailed routing with them has not been run.
-- Detailed routing of the top left 3 violations after nine passes (2 h 37 min on 12 threads), and two of them are shorts that the routing and LVS checks report. The repair ECO, which also routes those nets again, was stopped in its first routing pass.
-- The top's stage margin fails, and the flow's margins have one full run per level behind them where the margin table needs three (see the Implementation flow chapter).
-- RC correlation misses at the partition after three recorded attempts (see `signoff/pending` and the [run record](runs/2026-12-20-scc_partition-rc-attempts.rst)). The error sits at the root of the clock tree, whose nets run on sparsely used tracks and extract 35 to 40% under the per-layer mean.
-- The partition's surviving control mutants need traffic that the interface contract rules out, or change only power (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate and the bank read enable). The Specification chapter, section Logic kept beyond the contract, states why each is kept. The top's mutants check passes with 28 of 30 and 15 of 20 caught and leaves survivors in the write-back engine's command credit (`credit`), in the schedulers of partitions other than `u_part0` (`refresh_nom`, `nom_set`, `base_nom_class`, a summary clear), in a class bound and in the skid hold. Testbench steps that caught all but the skid hold at the top (class spreads rotated over the partitions, a lifted successor, back-to-back clears) lowered the partition's own mutants check to 24 and 25 of 30 over all modules, under its bar of 85%, and were taken out again; better steps are still open.
-- The layer RC table lowers M2 to M4 resistance below the kit's values, so the kit setup does not only remove or tighten what the kit gives.
-- `make signoff` has not been run end to end. Scan shift has not been simulated on the rebuilt top, whose chain 0 now takes the partitions first.
+Closed in release 1.0: the partition is signed off; at the top, setup, slew, IR drop, the partition master, the scan links, the proofs against the RTL, the bench, coverage and mutants pass; the stage margin passes at both levels, and its table holds four full partition runs and three full top runs; the views build (`make views`); scan shift passes on both levels.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Hold at FF misses by 7.2 ps on 4 QDR input endpoints of the top. The threshold ECO of version one made their hold paths faster. The ECO now undoes any swap that takes hold under 10 ps (after the release commit), and on the release's routed top that gave +6.9 ps at FF in sign-off with setup met. That database is not the release.
+- `core_clk` port skew at the top is 71.0 ps at SS against 55.6 ps, with the event-port registers clocked late, and three pending-list clock pins see 74.0 ps of slew at TT against 60 ps. The clock-tree hook delays only early port registers.
+- Detailed routing of the top left 138 violations (2 h 35 min on 12 threads), all in one patch of the spine east of the channel between `u_part5` and `u_part6`. Sign-off counts 24 shorts and 20 DRC markers there.
+- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in the release run. Flat timing misses hold at FF for the same reason as the top's sign-off.
+- The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
+- The partition's four full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
+- The partition's surviving control mutants need traffic that the interface contract rules out, or change only power (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate and the bank read enable). The Specification chapter, section Logic kept beyond the contract, states why each is kept. The top's mutants check passes and leaves survivors in the write-back engine's command credit (`credit`), in the schedulers of partitions other than `u_part0` (`refresh_nom`, `nom_set`, `base_nom_class`, a summary clear), in a class bound and in the skid hold. Testbench steps that caught all but the skid hold at the top lowered the partition's own mutants check under its bar of 85% and were taken out again; better steps are still open.
+- The release clone lies outside the project's folder tree, so its sign-off runs reported the lock check as not applicable. The lock check passes at both levels in the main checkout, whose `signoff/` folder is the same as at `1c79949`.
