@@ -391,8 +391,16 @@ Clock tree
    * - ``BLOCK_LATENCY_FILE``
      - none
      - ``scc_partition_slow.latency`` of the views
+   * - ``POST_CTS_TCL``
+     - ``flow/common/post_cts.tcl``
+     - ``flow/scc_top/post_cts.tcl``, which merges the gated trees and then runs the common hook
+   * - ``CLOCK_GATE_MERGE_SINKS``, ``CLOCK_GATE_LEAF_MASTER``
+     - none
+     - 64, ``ICGx4_ASAP7_75t_R``
 
-``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following in order:
+``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) at the centre of the leaf's registers, on the old gate's enable and scan enable and clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. The shared tree's input then moves up the tree that fed the first gate, one buffer at a time, while that brings the mean latency of the gated registers closer to that of the others at the slow corner (see the specification, section Clocking).
+
+ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following in order:
 
 1. Each register-file clock pin gets a ``BUFx6f`` beside it, fed from the nearest leaf of the register tree. A buffer within 6 um of another moves two rail pitches down.
 2. The constraints are read again with the tree built, so that the port budgets follow the tree, and the clocks are propagated.
@@ -585,7 +593,7 @@ Limits of version one
 
 - The threshold ECO of version one swaps cells to SLVT without looking at hold. In the release run it took the top's hold to −7.2 ps at FF in sign-off. From commit ``2d51be6`` it undoes any swap that takes hold under 10 ps, which on the release's routed top gave +6.9 ps at FF in sign-off with setup still met.
 - ``make signoff`` of version one stops the measurements at the first that fails. From commit ``69acea6`` it runs every measurement.
-- Detailed routing of the top leaves 138 violations in one patch of the spine, east of the middle channel, and the clock tree leaves ``core_clk`` port skew at 71.0 ps (see the run record "Release 1.0").
+- Detailed routing of the top leaves 138 violations in one patch of the spine, east of the middle channel, and the clock tree leaves ``core_clk`` port skew at 71.0 ps (see the run record "Release 1.0"). The patch is where the 32 gated trees of the pending list stacked their buffers, and from the commit that merges them the top routes without a violation (see the run record "Pending-list clock gates at the leaves").
 - RC correlation fails at both levels in the release run (partition 5.48% mean and 11.58% largest, top 3.72% and 12.95%).
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (see `Layer RC table`_).
 - The RC table is fitted to the partition alone, and M7 keeps the kit's values.

@@ -48,6 +48,10 @@ export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # port registers are delayed toward the mean latency, and far leaves get a buffer at their registers
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# the pending list's entry gates share one tree, with a gate at each of its leaves
+export POST_CTS_TCL = $(REPO_ROOT)/flow/scc_top/post_cts.tcl
+export CLOCK_GATE_MERGE_SINKS = 64
+export CLOCK_GATE_LEAF_MASTER = ICGx4_ASAP7_75t_R
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_top/pins.tcl
