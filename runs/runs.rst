@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `pending-list clock gates at the leaves, run B <2026-12-21-scc_top-leaf-gates.rst>`_
+     - top
+     - release placement to the threshold ECO's GDS, sign-off of clocks, electrical, slack, parasitics, lvs and routing
+     - −17.2 ps before the threshold ECO, slack passes in sign-off
+     - −27.6 ps before the ECO
+     - passes in sign-off
+     - 0
+     - 17 (detailed route, 9 passes, 48 min on 12 threads)
+     - 121,211 um2 die
+   * - `pending-list clock gates at the leaves, run A <2026-12-21-scc_top-leaf-gates.rst>`_
+     - top
+     - release placement to the threshold ECO's GDS, full sign-off without the partition's run (SIGNOFF FAIL: electrical, clocks)
+     - −17.5 ps before the threshold ECO, slack passes in sign-off
+     - −17.5 ps before the ECO
+     - passes in sign-off
+     - 0
+     - 0 (detailed route, 8 passes, 44 min on 12 threads)
+     - 121,211 um2 die
    * - `release 1.0 <2026-12-21-release-1.0.rst>`_
      - top
      - make signoff from a clean clone, SIGNOFF FAIL (hold, clocks, routing, lvs)

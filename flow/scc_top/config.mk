@@ -52,6 +52,9 @@ export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(REPO_ROOT)/flow/scc_top/post_cts.tcl
 export CLOCK_GATE_MERGE_SINKS = 64
 export CLOCK_GATE_LEAF_MASTER = ICGx4_ASAP7_75t_R
+export CLOCK_GATE_LEAF_FANOUT = 24
+export CLOCK_GATE_SCAN_BUFFER = BUFx4f_ASAP7_75t_R
+export CLOCK_GATE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_top/pins.tcl

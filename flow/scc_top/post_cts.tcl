@@ -4,9 +4,11 @@
 # points. In release 1.0, 56 of them stood at x = 253 to 257 um, y = 118 to 132 um, where detailed
 # routing left all of its 138 violations. Gates of one clock whose trees reach more than
 # CLOCK_GATE_MERGE_SINKS registers therefore share the first gate's tree, which runs ungated, and
-# every leaf of their own trees gets a gate of its own, clocked from the nearest shared leaf.
+# every leaf of their own trees gets a gate and a leaf buffer of its own, clocked from the nearest
+# shared leaf.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_LEAF_MASTER)]
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_GATE_LEAF_BUFFER)]
 
 proc clock_tree_cell {inst} {
     return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
@@ -98,6 +100,7 @@ if {[llength $gates] > 1} {
     set leaf_gates 0
     set removed 0
     set leaf_nets [dict create]
+    set leaf_gate_list {}
     foreach gate $gates {
         lassign $gate name inst cells leaves
         set enable [[$inst findITerm ENA] getNet]
@@ -118,19 +121,29 @@ if {[llength $gates] > 1} {
                 }
             }
 
+            # the gate drives a leaf buffer, which drives the registers: an ICGx4 alone read up to
+            # 84 ps of clock slew at TT on its registers, against 60
             set leaf_gate [odb::dbInst_create $block $gate_master "${name}_leaf$index"]
-            set leaf_net [odb::dbNet_create $block "[$net getName]_gated"]
-            $leaf_net setSigType CLOCK
+            set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+            $gate_net setSigType CLOCK
             [$leaf_gate findITerm CLK] connect $nearest
             [$leaf_gate findITerm ENA] connect $enable
             [$leaf_gate findITerm SE] connect $scan_enable
-            [$leaf_gate findITerm GCLK] connect $leaf_net
+            [$leaf_gate findITerm GCLK] connect $gate_net
+            set leaf_buffer [odb::dbInst_create $block $leaf_master "${name}_leaf${index}_buffer"]
+            set leaf_net [odb::dbNet_create $block "[$net getName]_gated"]
+            $leaf_net setSigType CLOCK
+            [$leaf_buffer findITerm A] connect $gate_net
+            [$leaf_buffer findITerm Y] connect $leaf_net
             dict set leaf_nets $leaf_net 1
+            lappend leaf_gate_list $leaf_gate
             foreach iterm $iterms {
                 $iterm connect $leaf_net
             }
             $leaf_gate setLocation $x $y
             $leaf_gate setPlacementStatus PLACED
+            $leaf_buffer setLocation $x $y
+            $leaf_buffer setPlacementStatus PLACED
             incr leaf_gates
             incr index
         }
@@ -152,8 +165,78 @@ if {[llength $gates] > 1} {
         odb::dbNet_destroy $gclk
         remove_unloaded $clock_input
     }
+    # a shared leaf now drives the gates of every entry near it. Its dummy loads go, and a leaf with
+    # more than CLOCK_GATE_LEAF_FANOUT gates is split among copies of its buffer on the same input,
+    # because sign-off holds every pin to the fanout limit of 32
+    set limit $::env(CLOCK_GATE_LEAF_FANOUT)
+    set copies 0
+    dict for {leaf location} $shared {
+        set loads {}
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst getFirstOutput]
+            if {[clock_tree_cell $inst] && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+                odb::dbInst_destroy $inst
+                incr removed
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] <= $limit} continue
+
+        set driver [[$leaf getFirstOutput] getInst]
+        set feed [[$driver findITerm A] getNet]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set loads [lsort -integer -index 1 $loads]
+        for {set group 1} {$group < $groups} {incr group} {
+            set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy$group"]
+            set copy_net [odb::dbNet_create $block "[$leaf getName]_copy$group"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $copy_net
+            lassign [centre [lmap load $part { lindex $load 0 }]] x y
+            foreach load $part {
+                [lindex $load 0] connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+
+    # the gates on one leaf take their scan enable through a buffer of their own beside them, because
+    # scan_en reached the 512 gates across the whole list, and after routing six of them read up to
+    # 390 ps of slew against 320
+    set scan_master [[ord::get_db] findMaster $::env(CLOCK_GATE_SCAN_BUFFER)]
+    set scan_groups [dict create]
+    foreach gate $leaf_gate_list {
+        set clock_net [[$gate findITerm CLK] getNet]
+        set scan_net [[$gate findITerm SE] getNet]
+        dict lappend scan_groups [list $clock_net $scan_net] [$gate findITerm SE]
+    }
+    set scan_buffers 0
+    dict for {key pins} $scan_groups {
+        lassign $key clock_net scan_net
+        # the buffer and its net need different names, or the SPEF's name map loses the buffer's pins
+        set buffer [odb::dbInst_create $block $scan_master "scan_enable_buffer_$scan_buffers"]
+        set buffer_net [odb::dbNet_create $block "scan_enable_net_$scan_buffers"]
+        [$buffer findITerm A] connect $scan_net
+        [$buffer findITerm Y] connect $buffer_net
+        foreach pin $pins {
+            $pin connect $buffer_net
+        }
+        lassign [centre $pins] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr scan_buffers
+    }
+
     global_connect
-    puts "post cts: [llength $gates] gated trees merged into one, $leaf_gates leaf gates, $removed tree cells removed"
+    puts "post cts: [llength $gates] gated trees merged into one, $leaf_gates leaf gates, $copies leaf buffers added, $scan_buffers scan-enable buffers, $removed tree cells removed"
 
     # the gates now stand behind the shared tree's leaves, which put their registers about 60 ps
     # after the others. The shared tree's root therefore moves up the tree that fed the first gate,
@@ -174,16 +257,21 @@ if {[llength $gates] > 1} {
     set driver [$feed getFirstOutput]
     set feed_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
     set target [expr {$feed_arrival - $excess}]
+    set best_error [expr {abs($feed_arrival - $target)}]
+    set net $ungated
     while {$excess > 5} {
-        set driver [$feed getFirstOutput]
+        set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![clock_tree_cell [$driver getInst]]} break
         set above [[[$driver getInst] findITerm A] getNet]
         set above_driver [$above getFirstOutput]
         if {$above_driver eq "NULL"} break
         set above_arrival [get_property [get_pins "[[$above_driver getInst] getName]/[[$above_driver getMTerm] getName]"] arrival_max_rise]
-        if {$above_arrival < $target - 5} break
-        set feed $above
-        if {$above_arrival <= $target + 5} break
+        if {abs($above_arrival - $target) < $best_error} {
+            set best_error [expr {abs($above_arrival - $target)}]
+            set feed $above
+        }
+        if {$above_arrival < $target - 50} break
+        set net $above
     }
     if {$feed ne $ungated} {
         foreach iterm $roots {

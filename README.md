@@ -8,6 +8,8 @@ The routed top of release 1.0: eight partitions in two rows of four, the spine b
 
 **Release 1.0, made from commit `1c79949`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.0.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL: setup, slew, IR drop, the scan links, the proofs against the RTL, the bench, coverage and mutants pass, and it misses hold at FF by 7.2 ps, `core_clk` port skew (71.0 ps against 55.6 ps) and clock slew at TT, and has 24 shorts and 20 DRC markers in one patch of the spine. Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of that commit ([Implementation flow chapter](doc/flow.rst)).
 
+After the release, the pending list's 32 gated clock trees, which stacked their buffers in that patch, were merged into one tree with a clock gate at each leaf ([run record](runs/2026-12-21-scc_top-leaf-gates.rst)). On the release's placement the top then routed with no violation in 44 min (run A), and with leaf buffers added against A's clock slew, 17 violations were left after 48 min (run B). Both runs pass setup and hold in sign-off. Neither is a `make signoff`, and the table below still gives the release's figures.
+
 ## Targets and measured results
 
 | target | specification | measured | source |
@@ -135,9 +137,9 @@ Closed in release 1.0: the partition is signed off; at the top, setup, slew, IR 
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Hold at FF misses by 7.2 ps on 4 QDR input endpoints of the top. The threshold ECO of version one made their hold paths faster. The ECO now undoes any swap that takes hold under 10 ps (after the release commit), and on the release's routed top that gave +6.9 ps at FF in sign-off with setup met. That database is not the release.
-- `core_clk` port skew at the top is 71.0 ps at SS against 55.6 ps, with the event-port registers clocked late, and three pending-list clock pins see 74.0 ps of slew at TT against 60 ps. The clock-tree hook delays only early port registers.
-- Detailed routing of the top left 138 violations (2 h 35 min on 12 threads), all in one patch of the spine east of the channel between `u_part5` and `u_part6`. Sign-off counts 24 shorts and 20 DRC markers there.
+- Hold at FF misses by 7.2 ps on 4 QDR input endpoints of the top in the release. The threshold ECO of version one made their hold paths faster. The ECO now undoes any swap that takes hold under 10 ps (after the release commit). With it, sign-off's slack check passes on the release's routed top and on both runs with the merged clock tree, so its row has left `signoff/pending`. None of these databases is a release.
+- `core_clk` port skew at the top is 71.0 ps at SS against 55.6 ps in the release and 67.2 ps in both runs with the merged tree. The event-port registers of the north strip hang at the end of a long branch, and the clock-tree hook only delays early port registers. Clock slew at TT, 74.0 ps in the release, passes in run B.
+- Detailed routing of the top left 138 violations in the release (2 h 35 min on 12 threads), in the patch where the gated trees stacked their buffers, with 24 shorts and 20 DRC markers in sign-off. Run A routed clean, and run B left 17 violations (6 shorts) in two other spots of the pending list, where its 752 added buffers stand.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in the release run. Flat timing misses hold at FF for the same reason as the top's sign-off.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's four full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
