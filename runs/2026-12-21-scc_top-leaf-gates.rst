@@ -93,5 +93,6 @@ What was not run
 ----------------
 
 - Neither run is a ``make signoff``. The drc check ran on run A only (it passed on 250 of 1,250 windows). Bench, coverage, mutants, gatesim and rtl ran on run A only, and passed there. ``levels`` and ``record`` failed on run A because its folder held no partition sign-off and no workload power of the partitions, which the top's power figure (9.2 mW there) leaves out.
-- The port skew of ``core_clk`` still fails in both runs (early registers in A, late ones in B). A clock ECO on the routed database, which moves such groups of port registers up the tree or delays them, was written and started on run A, and was stopped in its first routing pass to free memory for run B. It is not in the flow.
+- The port skew of ``core_clk`` still fails in both runs (early registers in A, late ones in B). A clock ECO on the routed database, which moves each group of port registers more than 25 ps after the mean up the tree to a buffer of its own and puts about one buffer for each 20 ps in front of each group more than 25 ps ahead, was tried once on run A's routed database before its threshold ECO. It moved 9 late groups and put 25 buffers in front of 13 early ones (54 new cells, 90 nets routed again, passes of 458, 86, 93, 8, 8 and 0 violations in 24 min on twelve threads). Sign-off (``--only clocks,slack,electrical,parasitics,lvs,routing``) then read the port skew at 61.7 ps, down from 67.2 ps, with 13 registers over and the worst now a QDR input register (``u_writeback/u_qdr/beat_data[104]``, 541 ps against a mean of 480 ps). The buffers in front of the early groups delayed them by more than 20 ps each once routed, and hold at FF on the QDR inputs fell to −18.9 ps. LVS and parasitics passed. The ECO is not in the flow.
+- An out-of-memory kill stopped run B's first detailed route while a sign-off and a trial of the clock ECO ran beside it. The route was run again from the same global route, and the figures above are from that second route.
 - The trial databases are kept outside the repository. The flow files of run B are those of the commit that adds this record, less the scan-enable names.
