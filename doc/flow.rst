@@ -399,9 +399,9 @@ Clock tree
      - 64, 24
    * - ``CLOCK_GATE_LEAF_MASTER``, ``CLOCK_GATE_LEAF_BUFFER``, ``CLOCK_GATE_SCAN_BUFFER``
      - none
-     - ``ICGx4_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_R``
+     - ``ICGx4_ASAP7_75t_R``, ``BUFx6f_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_R``
 
-``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf take their scan enable through a ``CLOCK_GATE_SCAN_BUFFER`` of their own. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
+``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf (or copy) take their scan enable through one ``CLOCK_GATE_SCAN_BUFFER``, which reads the gates' old scan-enable net whose driver stands nearest, and a scan-enable buffer left without loads is removed. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
 
 ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following in order:
 

@@ -208,19 +208,37 @@ if {[llength $gates] > 1} {
         }
     }
 
-    # the gates on one leaf take their scan enable through a buffer of their own beside them, because
-    # scan_en reached the 512 gates across the whole list, and after routing six of them read up to
-    # 390 ps of slew against 320
+    # the gates on one leaf take their scan enable through a buffer beside them, because scan_en
+    # reached the 512 gates across the whole list, and after routing six of them read up to 390 ps
+    # of slew against 320. The buffer reads the group's old scan-enable net whose driver is nearest.
     set scan_master [[ord::get_db] findMaster $::env(CLOCK_GATE_SCAN_BUFFER)]
     set scan_groups [dict create]
+    set old_scan_nets {}
     foreach gate $leaf_gate_list {
         set clock_net [[$gate findITerm CLK] getNet]
-        set scan_net [[$gate findITerm SE] getNet]
-        dict lappend scan_groups [list $clock_net $scan_net] [$gate findITerm SE]
+        dict lappend scan_groups $clock_net [$gate findITerm SE]
+        lappend old_scan_nets [[[$gate findITerm SE] getNet] getName]
     }
     set scan_buffers 0
-    dict for {key pins} $scan_groups {
-        lassign $key clock_net scan_net
+    dict for {clock_net pins} $scan_groups {
+        lassign [centre $pins] x y
+        set scan_net ""
+        set distance inf
+        foreach pin $pins {
+            set net [$pin getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set d [expr {inf}]
+            } else {
+                lassign [$driver getAvgXY] found driver_x driver_y
+                set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            }
+            if {$scan_net eq "" || $d < $distance} {
+                set distance $d
+                set scan_net $net
+            }
+        }
+
         # the buffer and its net need different names, or the SPEF's name map loses the buffer's pins
         set buffer [odb::dbInst_create $block $scan_master "scan_enable_buffer_$scan_buffers"]
         set buffer_net [odb::dbNet_create $block "scan_enable_net_$scan_buffers"]
@@ -229,10 +247,15 @@ if {[llength $gates] > 1} {
         foreach pin $pins {
             $pin connect $buffer_net
         }
-        lassign [centre $pins] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr scan_buffers
+    }
+    foreach name [lsort -unique $old_scan_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded $net
+        }
     }
 
     global_connect
