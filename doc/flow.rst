@@ -95,7 +95,7 @@ Cell lists
      - 6
      - These flops have a Q output and no scan twin, so synthesis is held to ``DFFHQN`` and ``DFFLQN``, which swap to ``SDFH`` and ``SDFL``.
 
-The clock cell list holds the LVT buffers and inverters of whole drive: 12 ``BUF``, 9 ``INV`` and 7 ``CKINVDC`` cells. The tree builder takes four of them (``CTS_BUF_LIST``, which is ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``). The hooks add ``BUFx6f`` at the register-file clock pins and ``BUFx4`` at the partitions' clock pins. ``ASAP7_USE_VT`` lists LVT first, which makes it the platform's primary threshold for its default tie and tap cells. The partition's floorplan check (``make partition-check``) fails when a cell on a clock net is missing from the list or a port register has a fractional drive. It reads ``3_place.odb`` unless ``CHECK_ODB`` names a later database, and the top's check does not test the cell lists.
+The clock cell list holds the LVT buffers and inverters of whole drive: 12 ``BUF``, 9 ``INV`` and 7 ``CKINVDC`` cells. The tree builder takes four of them (``CTS_BUF_LIST``, which is ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``). The hooks add ``BUFx6f`` at the register-file clock pins and ``BUFx4`` at the partitions' clock pins. ``ASAP7_USE_VT`` lists LVT first, which makes it the platform's primary threshold for its default tie and tap cells. The tree builder's wire repair, its dummy loads and ``repair_clock_nets`` take the fastest flavour of a cell, so the clock-tree hook swaps every cell of a clock tree outside the list to the LVT cell of the same function and drive, and stops the stage when one is left. The partition's floorplan check (``make partition-check``) fails when a cell on a clock net is missing from the list or a port register has a fractional drive. It reads ``3_place.odb`` unless ``CHECK_ODB`` names a later database, and the top's check does not test the cell lists.
 
 Layer RC table
 ~~~~~~~~~~~~~~
@@ -408,10 +408,12 @@ ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following
 1. Each register-file clock pin gets a ``BUFx6f`` beside it, fed from the nearest leaf of the register tree. A buffer within 6 um of another moves two rail pitches down.
 2. The constraints are read again with the tree built, so that the port budgets follow the tree, and the clocks are propagated.
 3. Clock wires over 60 um are buffered (``repair_clock_nets -max_wire_length 60``).
-4. At the top, a leaf whose driver stands over 20 um from the centre of its registers gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``), and port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). The first kept the parser's clock pins under the 60 ps slew limit at TT, and the second the event-port registers within the port skew that sign-off allows.
-5. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
-6. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
-7. The cells are legalized.
+4. At the top, a leaf whose driver stands over 20 um from the centre of its registers gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT.
+5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive.
+6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows.
+7. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
+8. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
+9. The cells are legalized, and the stage stops if a clock-tree cell is still outside the clock cell list.
 
 In the partition, leaves of at most 24 flops leave room under the fanout limit of 32 for the register-file clock buffers that join them later.
 

@@ -122,6 +122,60 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 puts "post cts: $far_leaves clock leaves buffered at their registers"
 
+# clock cells to the kit's list
+# the tree builder's own wire repair and the dummy loads take the fastest flavour of a cell (wire
+# buffers and clkload inverters in SLVT and RVT), and repair_clock_nets above does the same. Every
+# cell of a clock tree outside the kit's clock cell list is swapped to the LVT cell of the same
+# function and drive, which has the same footprint, so the tree keeps its placement.
+set channel [open $::env(KIT_DIR)/clock_cells.txt]
+set clock_cells [lsearch -all -inline -not -glob [split [read $channel] "\n"] "#*"]
+close $channel
+proc clock_tree_strays {block clock_cells} {
+    set strays {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            if {![regexp {^(BUF|INV|CKINV|ICG)} $name]} continue
+            dict set seen [$inst getName] 1
+            if {![regexp {^ICG} $name] && $name ni $clock_cells} {
+                lappend strays $inst
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend nets [$term getNet]
+                }
+            }
+        }
+    }
+    return $strays
+}
+set swapped 0
+foreach inst [clock_tree_strays $block $clock_cells] {
+    set name [[$inst getMaster] getName]
+    set lvt [regsub {_(R|SL)$} $name _L]
+    if {$lvt ni $clock_cells} {
+        error "post cts: [$inst getName] ($name) is on a clock tree and has no cell in the clock cell list"
+    }
+    $inst swapMaster [$db findMaster $lvt]
+    incr swapped
+}
+estimate_parasitics -placement
+puts "post cts: $swapped clock-tree cells swapped to the clock cell list"
+
 # port registers
 # sign-off holds registers on port paths within 5% of the period of the clock's mean latency at every
 # corner, and the event-port registers near the clock input came 75 ps early at SS. Their clock
@@ -208,6 +262,10 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 detailed_placement
 check_placement -verbose
+set strays [clock_tree_strays $block $clock_cells]
+if {[llength $strays]} {
+    error "post cts: [llength $strays] clock-tree cells outside the clock cell list, first [[lindex $strays 0] getName]"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
