@@ -540,8 +540,20 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +23.8 ps
      - +5.7 ps after the threshold ECO (−6.1 ps routed, in the flow's report with the flow constraints)
      - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
+   * - partition, "Release 1.1"
+     - +188.1 ps
+     - +132.1 ps
+     - +132.5 ps
+     - +135.8 ps
+     - the same measurement, on the release run's databases
+   * - top, "Release 1.1"
+     - +35.5 ps
+     - +6.8 ps
+     - +14.3 ps
+     - +7.5 ps after the threshold ECO (−4.6 ps routed, in the flow's report with the flow constraints)
+     - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
 
-Eleven partition runs and three top runs reached GDS. Four partition runs and three top runs have a figure at all three stages, so the table covers at least three full runs at each level. The four partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). The three top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
+Twelve partition runs and four top runs reached GDS from synthesis. Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. Five partition runs and four top runs have a figure at all three stages, so the table covers at least three full runs at each level. The five partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
 
 .. list-table:: Stage WNS less extracted WNS, against the margin set
    :header-rows: 1
@@ -582,12 +594,20 @@ Eleven partition runs and three top runs reached GDS. Four partition runs and th
      - +29.8 ps
      - −2.0 ps
      - +18.1 ps (pass)
+   * - partition, "Release 1.1"
+     - +52.3 ps
+     - −3.7 ps
+     - −3.3 ps (pass)
+   * - top, "Release 1.1"
+     - +28.0 ps
+     - −0.7 ps
+     - +6.8 ps (pass)
    * - margin in ``margins.tcl``
      - 40 ps
      - 25 ps
      - 20 ps
 
-The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one (the release and the partition's repeats), the WNS lost from global route to extraction is at most 18.1 ps, under the 20 ps global-route margin, and from the clock tree on the extracted WNS of either level lies within 4 ps of the estimate. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were.
+The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one and after it (releases 1.0 and 1.1 and the partition's repeats), the WNS lost from global route to extraction is at most 18.1 ps, under the 20 ps global-route margin, and from the clock tree on the extracted WNS of either level lies within 4 ps of the estimate. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were.
 
 The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 
@@ -603,3 +623,4 @@ Limits of version one
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (see `Layer RC table`_).
 - The RC table is fitted to the partition alone, and M7 keeps the kit's values.
 - The partition's four full runs repeat one result, so the table gives the partition no spread.
+- The clock trees of version one hold RVT and SLVT wire buffers and dummy loads from the tree builder and ``repair_clock_nets`` (7 cells in the partition and 118 at the top in release 1.1), against the kit rule of LVT cells only. From commit ``803803c`` the clock-tree hook swaps them to their LVT cells.

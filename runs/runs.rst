@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.1 <2026-12-21-release-1.1.rst>`_
+     - top
+     - make signoff from a clean clone, SIGNOFF FAIL (hold at FF, clocks, routing, lvs, drc)
+     - +7.5 ps after the threshold ECO (−4.6 ps before it, flow report)
+     - 0
+     - −1.6 ps at FF on 6 QDR inputs (fails)
+     - 0
+     - 2, one short (detailed route, 9 passes, 1 h 28 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.1 <2026-12-21-release-1.1.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +135.8 ps
+     - 0
+     - passes
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `pending-list clock gates at the leaves, run B <2026-12-21-scc_top-leaf-gates.rst>`_
      - top
      - release placement to the threshold ECO's GDS, sign-off of clocks, electrical, slack, parasitics, lvs and routing

@@ -2,33 +2,33 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-21-release-1.0-top-small.png)
+![scc_top routed](runs/2026-12-21-release-1.1-top-small.png)
 
-The routed top of release 1.0: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
+The routed top of release 1.1: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.0, made from commit `1c79949`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.0.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL: setup, slew, IR drop, the scan links, the proofs against the RTL, the bench, coverage and mutants pass, and it misses hold at FF by 7.2 ps, `core_clk` port skew (71.0 ps against 55.6 ps) and clock slew at TT, and has 24 shorts and 20 DRC markers in one patch of the spine. Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of that commit ([Implementation flow chapter](doc/flow.rst)).
+**Release 1.1, made from commit `f2feba3`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.1.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL, on hold, which no pending row covered at the time of the run: setup, slew, capacitance, fanout, IR drop, the scan links, the proofs against the RTL, the bench, coverage and gate-level simulation pass, and it misses hold at FF by 1.6 ps on six QDR input registers, `core_clk` port skew (77.9 ps against 55.6 ps), clock slew at TT on 3 pins, and has one short to VDD on a clock net beside `u_part5`, the only violation that detailed routing left (release 1.0: 138). Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of release 1.0 ([Implementation flow chapter](doc/flow.rst)).
 
-After the release, the pending list's 32 gated clock trees, which stacked their buffers in that patch, were merged into one tree with a clock gate at each leaf ([run record](runs/2026-12-21-scc_top-leaf-gates.rst)). On the release's placement the top then routed with no violation in 44 min (run A), and with leaf buffers added against A's clock slew, 17 violations were left after 48 min (run B). Both runs pass setup and hold in sign-off. Neither is a `make signoff`, and the table below still gives the release's figures.
+After release 1.1, a probe of its databases found RVT and SLVT cells on the clock trees (7 in the partition, 118 at the top), against the kit rule of LVT buffers and inverters only. The clock-tree hook now swaps them to their LVT cells (commit `803803c`). Only the partition's clock tree has been built with that change.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps; top +5.7 ps after the threshold ECO (−6.1 ps before it, flow report) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| hold at SS and FF | ≥ 0 | partition +16.9 ps; top −7.2 ps at FF on 4 QDR input endpoints (fails, caused by the threshold ECO); flat timing −7.2 ps functional and −10.2 ps shift at FF (fails) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.4%, top 14.1% after the threshold ECO (`make measure-vt`) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (the release rebuilt the same placement) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps; top +7.5 ps after the threshold ECO (−4.6 ps before it, flow report) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| hold at SS and FF | ≥ 0 | partition +16.9 ps; top −1.6 ps at FF on 6 QDR input endpoints (fails, their capture clock is late); flat timing −2.0 ps functional and −5.1 ps shift at FF (fails) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.4%, top 13.2% after the threshold ECO (`make measure-vt`) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (releases 1.0 and 1.1 rebuilt the same placement) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top 1.68% VDD (11.8 mV), 1.49% VSS | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails after three attempts, see `signoff/pending`); top 3.72% mean, 12.95% largest (fails; 2.87% and 9.46% in the previous run) | [release 1.0](runs/2026-12-21-release-1.0.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps (passes); top: global route +23.8 ps, extracted +5.7 ps after the threshold ECO (passes, 18.1 ps; −6.1 ps before the ECO) | [release 1.0](runs/2026-12-21-release-1.0.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in the release at both levels) |
-| power | recorded | partition 18.1 mW, top 152.7 mW with its eight partitions | [release 1.0](runs/2026-12-21-release-1.0.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top 1.68% VDD (11.8 mV), 1.50% VSS (10.5 mV) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails after three attempts, see `signoff/pending`); top 3.19% mean, 13.04% largest (fails) | [release 1.1](runs/2026-12-21-release-1.1.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps (passes); top: global route +14.3 ps, extracted +7.5 ps after the threshold ECO (passes, 6.8 ps; −4.6 ps before the ECO, flow report) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in release 1.1 at both levels) |
+| power | recorded | partition 18.1 mW, top 153.7 mW with its eight partitions | [release 1.1](runs/2026-12-21-release-1.1.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -86,7 +86,7 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels in the release run, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels in both release runs, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core in release 1.0. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
@@ -106,7 +106,7 @@ The chain lengths are those of the frozen RTL's placed databases. `make scan-shi
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (4 h 51 min for release 1.0, outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (5 h 26 min for release 1.1 on a slower build machine, 4 h 51 min for release 1.0, outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
@@ -133,15 +133,15 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Closed and open items
 
-Closed in release 1.0: the partition is signed off; at the top, setup, slew, IR drop, the partition master, the scan links, the proofs against the RTL, the bench, coverage and mutants pass; the stage margin passes at both levels, and its table holds four full partition runs and three full top runs; the views build (`make views`); scan shift passes on both levels.
+Closed in release 1.1: the partition is signed off; at the top, setup, slew, capacitance, fanout, parasitics, IR drop, the partition master, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass; the stage margin passes at both levels, and its table holds five full partition runs and four full top runs; the views build (`make views`); scan shift passes on both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Hold at FF misses by 7.2 ps on 4 QDR input endpoints of the top in the release. The threshold ECO of version one made their hold paths faster. The ECO now undoes any swap that takes hold under 10 ps (after the release commit). With it, sign-off's slack check passes on the release's routed top and on both runs with the merged clock tree, so its row has left `signoff/pending`. None of these databases is a release.
-- `core_clk` port skew at the top is 71.0 ps at SS against 55.6 ps in the release and 67.2 ps in both runs with the merged tree. The event-port registers of the north strip hang at the end of a long branch, and the clock-tree hook only delays early port registers. Clock slew at TT, 74.0 ps in the release, passes in run B.
-- Detailed routing of the top left 138 violations in the release (2 h 35 min on 12 threads), in the patch where the gated trees stacked their buffers, with 24 shorts and 20 DRC markers in sign-off. Run A routed clean, and run B left 17 violations (6 shorts) in two other spots of the pending list, where its 752 added buffers stand.
-- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in the release run. Flat timing misses hold at FF for the same reason as the top's sign-off.
+- Hold at FF misses by 1.6 ps on 6 QDR input endpoints of the top in release 1.1 (flat timing −2.0 ps functional and −5.1 ps shift). Their capture registers at the east end of the south strip are clocked 50.6 to 57.5 ps after the mean clock latency at SS, while the input budget counts from the mean.
+- `core_clk` port skew at the top is 77.9 ps at SS against 55.6 ps in release 1.1 (71.0 ps in release 1.0, 67.2 ps in runs A and B). The event-port registers of the north strip (25 over, up to 77.9 ps late) and the QDR registers at the east end of the south strip (34 over, up to 57.7 ps) hang at the ends of the longest branches, and the clock-tree hook only delays early port registers. Clock slew at TT misses on 3 pending-list pins (66.1 ps against 60 ps) with the `BUFx6f` leaf buffer of release 1.1, where run B's `BUFx12f` passed.
+- Detailed routing of the top left 2 violations in release 1.1 (1 h 28 min on 12 threads), one M6 short of a clock net to VDD at the north-east corner of `u_part5`, which sign-off reads as 1 short and 2 DRC markers. Release 1.0 left 138.
+- The clock trees of release 1.1 hold RVT and SLVT wire buffers and dummy loads (7 cells in the partition, 118 at the top) against the kit rule. The clock-tree hook swaps them from commit `803803c`, which no full run has used yet.
+- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in both releases.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
-- The partition's four full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
+- The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
 - The partition's surviving control mutants need traffic that the interface contract rules out, or change only power (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate and the bank read enable). The Specification chapter, section Logic kept beyond the contract, states why each is kept. The top's mutants check passes and leaves survivors in the write-back engine's command credit (`credit`), in the schedulers of partitions other than `u_part0` (`refresh_nom`, `nom_set`, `base_nom_class`, a summary clear), in a class bound and in the skid hold. Testbench steps that caught all but the skid hold at the top lowered the partition's own mutants check under its bar of 85% and were taken out again; better steps are still open.
-- The release clone lies outside the project's folder tree, so its sign-off runs reported the lock check as not applicable. The lock check passes at both levels in the main checkout, whose `signoff/` folder is the same as at `1c79949`.
