@@ -127,54 +127,40 @@ puts "post cts: $far_leaves clock leaves buffered at their registers"
 # buffers and clkload inverters in SLVT and RVT), and repair_clock_nets above does the same. Every
 # cell of a clock tree outside the kit's clock cell list is swapped to the LVT cell of the same
 # function and drive, which has the same footprint, so the tree keeps its placement.
-set channel [open $::env(KIT_DIR)/clock_cells.txt]
-set clock_cells [lsearch -all -inline -not -glob [split [read $channel] "\n"] "#*"]
-close $channel
-proc clock_tree_strays {block clock_cells} {
-    set strays {}
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            set bterm [$block findBTerm [get_full_name $source]]
-            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-                lappend nets [$bterm getNet]
-            }
-        }
-    }
-    set seen [dict create]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
-            if {![regexp {^(BUF|INV|CKINV|ICG)} $name]} continue
-            dict set seen [$inst getName] 1
-            if {![regexp {^ICG} $name] && $name ni $clock_cells} {
-                lappend strays $inst
-            }
-            foreach term [$inst getITerms] {
-                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                    lappend nets [$term getNet]
-                }
-            }
-        }
-    }
-    return $strays
-}
-set swapped 0
-foreach inst [clock_tree_strays $block $clock_cells] {
-    set name [[$inst getMaster] getName]
-    set lvt [regsub {_(R|SL)$} $name _L]
-    if {$lvt ni $clock_cells} {
-        error "post cts: [$inst getName] ($name) is on a clock tree and has no cell in the clock cell list"
-    }
-    $inst swapMaster [$db findMaster $lvt]
-    incr swapped
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_cells [clock_cell_list]
+set swapped [swap_clock_strays $block $clock_cells]
 estimate_parasitics -placement
 puts "post cts: $swapped clock-tree cells swapped to the clock cell list"
+
+# late port registers
+# sign-off holds port registers within 5% of the period of the mean at every corner, and in release
+# 1.1 the north strip's event-port registers and the east end of the south strip came up to 78 ps
+# late at SS, at the ends of branches that run 250 to 300 um from the root. The step below only
+# delays early ones. The port registers of a late leaf therefore get a leaf buffer of their own at
+# their centre, fed from the ungated tree net whose driver is estimated to bring them nearest the
+# mean, and the new wire is buffered like the others. Whatever then lands early is delayed below.
+# The step follows the swap to LVT cells, which slowed the far branches' weak wire buffers most.
+set late_leaves 0
+if {[env_var_exists_and_non_empty CLOCK_PORT_LATE_BUFFER]} {
+source [file join [file dirname [info script]] scan_util.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers $block]
+foreach clock_object [all_clocks] {
+    for {set round 0} {$round < 3} {incr round} {
+        set moved [port_clock_feed_late $block $port_registers $clock_object 25 \
+            $::env(CLOCK_PORT_LATE_PS_PER_UM) $::env(CLOCK_PORT_LATE_BUFFER) clkbuf_late]
+        if {!$moved} break
+        incr late_leaves $moved
+        estimate_parasitics -placement
+        repair_clock_nets -max_wire_length 60
+        set swapped [swap_clock_strays $block $clock_cells]
+        estimate_parasitics -placement
+        puts "post cts: [get_name $clock_object] round $round, $moved late port-register leaves, $swapped wire buffers swapped"
+    }
+}
+}
+puts "post cts: $late_leaves port-register leaves fed from earlier in the tree"
 
 # port registers
 # sign-off holds registers on port paths within 5% of the period of the clock's mean latency at every
