@@ -400,9 +400,6 @@ Clock tree
    * - ``CLOCK_GATE_LEAF_MASTER``, ``CLOCK_GATE_LEAF_BUFFER``, ``CLOCK_GATE_SCAN_BUFFER``
      - none
      - ``ICGx4_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_R``
-   * - ``CLOCK_PORT_LATE_BUFFER``, ``CLOCK_PORT_LATE_PS_PER_UM``
-     - none
-     - ``BUFx12f_ASAP7_75t_L``, 1.2
 
 ``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf (or copy) take their scan enable through one ``CLOCK_GATE_SCAN_BUFFER``, which reads the gates' old scan-enable net whose driver stands nearest, and a scan-enable buffer left without loads is removed. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
 
@@ -412,12 +409,11 @@ ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following
 2. The constraints are read again with the tree built, so that the port budgets follow the tree, and the clocks are propagated.
 3. Clock wires over 60 um are buffered (``repair_clock_nets -max_wire_length 60``).
 4. At the top, a leaf whose driver stands over 20 um from the centre of its registers gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT.
-5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive.
-6. At the top, the port registers (found as in step 7) of a leaf that arrive more than 25 ps after their clock's mean latency at the slow corner get a ``BUFx12f`` of their own at their centre (``CLOCK_PORT_LATE_BUFFER``). It is fed from the net of the ungated tree, with fewer than 24 loads, whose driver's latency plus 1.2 ps for each um of Manhattan distance (``CLOCK_PORT_LATE_PS_PER_UM``) comes latest while still early enough to bring the latest of them to the mean, or else from the earliest such net. The new wires are buffered as in step 3 and their buffers swapped as in step 5, and this repeats for up to three rounds. The step follows the swap because the LVT cells slowed the far branches' weak wire buffers most. A leaf buffer whose registers have all moved stays in place without a load. The procedures of steps 5 and 6 are in ``flow/common/clock_tree.tcl``.
-7. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows.
-8. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
-9. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
-10. The cells are legalized, and the stage stops if a clock-tree cell is still outside the clock cell list.
+5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive (``flow/common/clock_tree.tcl``).
+6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows.
+7. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
+8. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
+9. The cells are legalized, and the stage stops if a clock-tree cell is still outside the clock cell list.
 
 In the partition, leaves of at most 24 flops leave room under the fanout limit of 32 for the register-file clock buffers that join them later.
 

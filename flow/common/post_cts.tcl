@@ -133,35 +133,6 @@ set swapped [swap_clock_strays $block $clock_cells]
 estimate_parasitics -placement
 puts "post cts: $swapped clock-tree cells swapped to the clock cell list"
 
-# late port registers
-# sign-off holds port registers within 5% of the period of the mean at every corner, and in release
-# 1.1 the north strip's event-port registers and the east end of the south strip came up to 78 ps
-# late at SS, at the ends of branches that run 250 to 300 um from the root. The step below only
-# delays early ones. The port registers of a late leaf therefore get a leaf buffer of their own at
-# their centre, fed from the ungated tree net whose driver is estimated to bring them nearest the
-# mean, and the new wire is buffered like the others. Whatever then lands early is delayed below.
-# The step follows the swap to LVT cells, which slowed the far branches' weak wire buffers most.
-set late_leaves 0
-if {[env_var_exists_and_non_empty CLOCK_PORT_LATE_BUFFER]} {
-source [file join [file dirname [info script]] scan_util.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
-set port_registers [port_registers $block]
-foreach clock_object [all_clocks] {
-    for {set round 0} {$round < 3} {incr round} {
-        set moved [port_clock_feed_late $block $port_registers $clock_object 25 \
-            $::env(CLOCK_PORT_LATE_PS_PER_UM) $::env(CLOCK_PORT_LATE_BUFFER) clkbuf_late]
-        if {!$moved} break
-        incr late_leaves $moved
-        estimate_parasitics -placement
-        repair_clock_nets -max_wire_length 60
-        set swapped [swap_clock_strays $block $clock_cells]
-        estimate_parasitics -placement
-        puts "post cts: [get_name $clock_object] round $round, $moved late port-register leaves, $swapped wire buffers swapped"
-    }
-}
-}
-puts "post cts: $late_leaves port-register leaves fed from earlier in the tree"
-
 # port registers
 # sign-off holds registers on port paths within 5% of the period of the clock's mean latency at every
 # corner, and the event-port registers near the clock input came 75 ps early at SS. Their clock

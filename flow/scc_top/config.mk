@@ -48,10 +48,6 @@ export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # port registers are delayed toward the mean latency, and far leaves get a buffer at their registers
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
-# late port-register leaves are fed from earlier in the tree, at the slope of a buffered clock wire
-# in the placement estimate (1.2 ps/um from the spine to the south strip's east end in release 1.1)
-export CLOCK_PORT_LATE_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_PORT_LATE_PS_PER_UM = 1.2
 # the pending list's entry gates share one tree, with a gate at each of its leaves
 export POST_CTS_TCL = $(REPO_ROOT)/flow/scc_top/post_cts.tcl
 export CLOCK_GATE_MERGE_SINKS = 64
