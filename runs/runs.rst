@@ -15,6 +15,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `late port-register leaves, run C <2026-12-21-scc_top-late-port-leaves.rst>`_
+     - top
+     - release 1.1 placement to the threshold ECO's GDS, sign-off of clocks, electrical, slack, parasitics, lvs, routing and corners (port skew 75.5 ps, clock slew at TT, output hold at FF, slew, one short)
+     - +22.0 ps after the threshold ECO with 1,466 SLVT swaps (−41.1 ps before it, flow report)
+     - 0
+     - −4.3 ps at FF on the output qdr_wr_data[15] (fails)
+     - 0
+     - 2, one short (detailed route, 9 passes, 2 h 18 min on 12 threads)
+     - 121,211 um2 die
    * - `release 1.1 <2026-12-21-release-1.1.rst>`_
      - top
      - make signoff from a clean clone, SIGNOFF FAIL (hold at FF, clocks, routing, lvs, drc)

@@ -8,7 +8,7 @@ The routed top of release 1.1: eight partitions in two rows of four, the spine b
 
 **Release 1.1, made from commit `f2feba3`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.1.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL, on hold, which no pending row covered at the time of the run: setup, slew, capacitance, fanout, IR drop, the scan links, the proofs against the RTL, the bench, coverage and gate-level simulation pass, and it misses hold at FF by 1.6 ps on six QDR input registers, `core_clk` port skew (77.9 ps against 55.6 ps), clock slew at TT on 3 pins, and has one short to VDD on a clock net beside `u_part5`, the only violation that detailed routing left (release 1.0: 138). Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of release 1.0 ([Implementation flow chapter](doc/flow.rst)).
 
-After release 1.1, a probe of its databases found RVT and SLVT cells on the clock trees (7 in the partition, 118 at the top), against the kit rule of LVT buffers and inverters only. The clock-tree hook now swaps them to their LVT cells (commit `803803c`). Only the partition's clock tree has been built with that change.
+After release 1.1, a probe of its databases found RVT and SLVT cells on the clock trees (7 in the partition, 118 at the top), against the kit rule of LVT buffers and inverters only. The clock-tree hook now swaps them to their LVT cells (commit `803803c`). A later top run from release 1.1's placement ([late port-register leaves](runs/2026-12-21-scc_top-late-port-leaves.rst)) built the top's tree with the swap (181 cells, none left) and with the `BUFx12f` gate leaf buffer, which removed the clock slew misses on the pending list's pins. The swap turned one SLVT wire buffer that drives a single register 30 um away into its slower LVT cell, and that pin missed clock slew at TT (91.8 ps). The run's step for late port registers mended the event ports but left the QDR registers both early and late (port skew 75.5 ps), so it was taken out again.
 
 ## Targets and measured results
 
@@ -139,7 +139,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Hold at FF misses by 1.6 ps on 6 QDR input endpoints of the top in release 1.1 (flat timing −2.0 ps functional and −5.1 ps shift). Their capture registers at the east end of the south strip are clocked 50.6 to 57.5 ps after the mean clock latency at SS, while the input budget counts from the mean.
 - `core_clk` port skew at the top is 77.9 ps at SS against 55.6 ps in release 1.1 (71.0 ps in release 1.0, 67.2 ps in runs A and B). The event-port registers of the north strip (25 over, up to 77.9 ps late) and the QDR registers at the east end of the south strip (34 over, up to 57.7 ps) hang at the ends of the longest branches, and the clock-tree hook only delays early port registers. Clock slew at TT misses on 3 pending-list pins (66.1 ps against 60 ps) with the `BUFx6f` leaf buffer of release 1.1, where run B's `BUFx12f` passed.
-- Detailed routing of the top left 2 violations in release 1.1 (1 h 28 min on 12 threads), one M6 short of a clock net to VDD at the north-east corner of `u_part5`, which sign-off reads as 1 short and 2 DRC markers. Release 1.0 left 138.
+- Detailed routing of the top left 2 violations in release 1.1 (1 h 28 min on 12 threads), one M6 short of a clock net to VDD at the north-east corner of `u_part5`, which sign-off reads as 1 short and 2 DRC markers. Release 1.0 left 138. The later top run left its only short on the same east edge of `u_part5` (M6, x = 240.18 to 240.24 um), so the edge itself is the likely cause.
 - The clock trees of release 1.1 hold RVT and SLVT wire buffers and dummy loads (7 cells in the partition, 118 at the top) against the kit rule. The clock-tree hook swaps them from commit `803803c`, which no full run has used yet.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in both releases.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
