@@ -408,7 +408,7 @@ ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following
 1. Each register-file clock pin gets a ``BUFx6f`` beside it, fed from the nearest leaf of the register tree. A buffer within 6 um of another moves two rail pitches down.
 2. The constraints are read again with the tree built, so that the port budgets follow the tree, and the clocks are propagated.
 3. Clock wires over 60 um are buffered (``repair_clock_nets -max_wire_length 60``).
-4. At the top, a leaf whose driver stands over 20 um from the centre of its registers gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT.
+4. At the top, a leaf whose driver stands over 20 um from the centre of its registers, even a single one, gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT. Single registers count since a top run in which step 5 turned a ``BUFx6f`` wire buffer 30 um from one register into its LVT cell read 91.8 ps there.
 5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive (``flow/common/clock_tree.tcl``).
 6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows.
 7. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.

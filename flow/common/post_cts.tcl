@@ -85,7 +85,8 @@ estimate_parasitics -placement
 # far leaves
 # a wire buffer of the step above drove 22 parser registers 35 um away, and their clock pins read
 # 73 ps of slew at TT against 60, so a leaf whose driver stands over 20 um from its registers'
-# centre gets a buffer at that centre
+# centre gets a buffer at that centre. A single register counts too: a BUFx6f wire buffer 30 um
+# from one read 91.8 ps once swapped to LVT.
 set far_leaves 0
 if {[env_var_exists_and_non_empty CLOCK_LEAF_BUFFER]} {
 set sta_clock_pins [dict create]
@@ -107,7 +108,7 @@ foreach net [$block getNets] {
             incr sum_y $y
         }
     }
-    if {$driver eq "" || [llength $sinks] < 2} continue
+    if {$driver eq "" || ![llength $sinks]} continue
     set centre_x [expr {$sum_x / [llength $sinks]}]
     set centre_y [expr {$sum_y / [llength $sinks]}]
     lassign [$driver getAvgXY] found x y
