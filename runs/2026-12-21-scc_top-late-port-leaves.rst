@@ -72,7 +72,7 @@ Results
      - 169 cells to SLVT
      - 1,466 cells to SLVT (−84.8 to +6.7 ps)
 
-``signoff run signoff/scc_top.toml --only clocks,electrical,slack,parasitics,lvs,routing,corners`` on CPUs 0 to 11, without ``--record``, passed parasitics and corners. Setup passes at +22.0 ps at SS (release 1.1: +7.5 ps), after the threshold ECO's 1,466 swaps, and the clock slew at TT no longer fails on the pending list's pins, so the ``BUFx12f`` leaf buffer removed that miss. It failed on these:
+``signoff run signoff/scc_top.toml --only clocks,electrical,slack,parasitics,lvs,routing,corners`` on CPUs 0 to 11, without ``--record``, ended in SIGNOFF FAIL (electrical failed, and routing, lvs, slack and clocks stood on pending rows). It passed parasitics and corners. Setup passes at +22.0 ps at SS (release 1.1: +7.5 ps), after the threshold ECO's 1,466 swaps, and the clock slew at TT no longer fails on the pending list's pins, so the ``BUFx12f`` leaf buffer removed that miss. It failed on these:
 
 .. code-block:: text
 
@@ -82,6 +82,7 @@ Results
    fail output_hold/func/FF: -0.004271 ns (at least 0), u_writeback/u_qdr/qdr_wr_data[15]$_DFF_P_/QN to qdr_wr_data[15]; 1 of 207 endpoints miss
    fail slew/func/SS: 1 pins over; worst u_writeback/u_pending/_14145_/A1 0.3208 ns (at most 0.32)
    fail shorts: 1 shorts: VSS to u_writeback/u_pending/_06292_
+   fail rules/Short/M6: 2 in routing/violations.txt: VSS and u_writeback/u_pending/_06292_ at 240.211 77.968 um, inst:u_part5 and u_writeback/u_pending/_06292_ at 240.211 77.968 um
 
 Sorted by leaf against sign-off's own arrivals (``timing/func/SS/sta.tsv``), the event-port registers now lie within −30.6 and +34.4 ps of the mean, so the north strip is mended. The QDR registers spread from −75.5 to +59.7 ps: 38 are over the limit early, on three leaves behind delay buffers of the early-register step (x = 74 to 413 um along the south strip), and 17 are late on one leaf (``clknet_leaf_78_core_clk_regs``, x = 135 to 150 um) that the step never saw as late. The placement estimate read the far leaves up to 175 ps after the mean in release 1.1 where extraction found 58 ps, and it ranked the leaves differently. A move judged on it therefore overshoots on some leaves and misses others. The global-route estimate of release 1.1 read every late leaf at about 1.4 times its extracted lateness, so a step judged on the global routes is the next candidate.
 
@@ -90,7 +91,7 @@ The step also cost timing. Feeds on the root's delay chain took the mean 54 ps l
 What was not run
 ----------------
 
-- This is not a ``make signoff``. The drc check, the partition's sign-off, the simulations, the proofs and the measurements were not run on run C, and the routing check's result is given below only where it had finished.
+- This is not a ``make signoff``. The drc check, the partition's sign-off, the simulations, the proofs and the measurements were not run on run C.
 - The short again lies on the east edge of ``u_part5`` at x = 240.18 to 240.24 um (M6, y = 77.95 um; release 1.1 had its short at y = 100.1 um on the same edge), between a signal wire, the partition's obstruction and VSS. Two runs with different trees put their only short on this edge, so the cause is likely the edge itself. No fix for it was run.
 - A second form of the step, run after global routing in the global-route stage's hook on run C's clock-tree database (CPUs 12 to 14), moved 21 late and 13 early leaves in its first round, 6 or 7 late ones in the second and none in the third. Its repair that followed stopped each time with EST-0104 (inconsistent parasitics state), with and without removing the emptied leaf buffers, so no figure after it exists and it is not in the flow.
 - A layer RC table fitted to the top's own extraction (``rc_fit.tcl`` on release 1.1's routed top) gave a worse RC correlation on release 1.1 than the partition's table (4.17% mean and 15.54% largest, against 3.19% and 13.04%), with the launching clock 55.1 ps late instead of 49.6 ps. It is not in the flow.
