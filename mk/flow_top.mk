@@ -80,6 +80,7 @@ top-cts: kit
 top-route: kit
 	@$(STAMP) check $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
 		flow/scc_top/fastroute.tcl flow/scc_top/pre_global_route.tcl flow/common/pre_global_route.tcl \
+		flow/scc_top/edge_keepout.tcl flow/scc_top/post_detail_route.tcl \
 		$(PARTITION_ECO)/6_final.gds $(TOP_SETUP) || { \
 		$(TOP_FLOW) do-route do-finish do-gds && \
 		$(STAMP) save $(TOP_RESULTS)/6_final.gds; }

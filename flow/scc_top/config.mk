@@ -83,6 +83,9 @@ export SLEW_MARGIN = 35
 # routing
 export FASTROUTE_TCL = $(REPO_ROOT)/flow/scc_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(REPO_ROOT)/flow/scc_top/post_detail_route.tcl
+# width of the M6 keep-outs along the partitions' east and west edges (flow/scc_top/edge_keepout.tcl)
+export EDGE_KEEPOUT_UM = 0.4
 # detailed routing stops after 8 passes, so that a route that does not converge still ends. The
 # last full route reached 18 violations in two spots of the spine after 6 passes, kept them through
 # pass 7 and cleared them in pass 8, most of those 68 minutes on one worker.
