@@ -425,7 +425,7 @@ Global route
 Detailed route and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition routes with ORFS's defaults. The top stops detailed routing after 8 passes (``DETAILED_ROUTE_END_ITERATION``), so that a route that does not converge still ends. The first full route of the top cleared its last 18 violations in pass 8, and the second left 3 after pass 8. ``GDS_ALLOW_EMPTY`` is ``fake.*`` for the register files, and the top merges the partition's GDS from its ECO (``ADDITIONAL_GDS``).
+The partition routes with ORFS's defaults. At the top, ``flow/scc_top/edge_keepout.tcl`` puts an M6 routing obstruction of 0.4 um (``EDGE_KEEPOUT_UM``) along the east and west edge of each partition before global routing, and takes the 16 obstructions out again after detailed routing (``post_detail_route.tcl``), so that the routed database, its DEF and its GDS carry none. The partition's M6 supply stripes end on those edges, the top's M6 runs in the same direction, and no partition pin lies there. In release 1.1 and in run C of the run "Late port-register leaves" the one short that detailed routing left was a top M6 wire ending on a stripe end at ``u_part5``'s east edge (VDD at y = 100.1 um, then VSS at y = 77.95 um). A trial on run C's routed database, with the 13 nets that reached into the keep-outs routed again, was stopped in its second pass of detailed routing for time (285 violations after the first pass), so release 1.2 is the first full route with the keep-outs. The top stops detailed routing after 8 passes (``DETAILED_ROUTE_END_ITERATION``), so that a route that does not converge still ends. The first full route of the top cleared its last 18 violations in pass 8, and the second left 3 after pass 8. ``GDS_ALLOW_EMPTY`` is ``fake.*`` for the register files, and the top merges the partition's GDS from its ECO (``ADDITIONAL_GDS``).
 
 ECO
 ~~~
