@@ -425,7 +425,7 @@ Global route
 Detailed route and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition routes with ORFS's defaults. At the top, ``flow/scc_top/edge_keepout.tcl`` puts an M6 routing obstruction of 0.4 um (``EDGE_KEEPOUT_UM``) along the east and west edge of each partition before global routing, and takes the 16 obstructions out again after detailed routing (``post_detail_route.tcl``), so that the routed database, its DEF and its GDS carry none. The partition's M6 supply stripes end on those edges, the top's M6 runs in the same direction, and no partition pin lies there. In release 1.1 and in run C of the run "Late port-register leaves" the one short that detailed routing left was a top M6 wire ending on a stripe end at ``u_part5``'s east edge (VDD at y = 100.1 um, then VSS at y = 77.95 um). A trial on run C's routed database, with the 13 nets that reached into the keep-outs routed again, was stopped in its second pass of detailed routing for time (285 violations after the first pass), so release 1.2 is the first full route with the keep-outs. The top stops detailed routing after 8 passes (``DETAILED_ROUTE_END_ITERATION``), so that a route that does not converge still ends. The first full route of the top cleared its last 18 violations in pass 8, and the second left 3 after pass 8. ``GDS_ALLOW_EMPTY`` is ``fake.*`` for the register files, and the top merges the partition's GDS from its ECO (``ADDITIONAL_GDS``).
+The partition routes with ORFS's defaults. At the top, ``flow/scc_top/edge_keepout.tcl`` puts an M6 routing obstruction of 0.4 um (``EDGE_KEEPOUT_UM``) along the east and west edge of each partition before global routing, and takes the 16 obstructions out again after detailed routing (``post_detail_route.tcl``), so that the routed database, its DEF and its GDS carry none. The partition's M6 supply stripes end on those edges, the top's M6 runs in the same direction, and no partition pin lies there. In release 1.1 and in run C of the run "Late port-register leaves" the one short that detailed routing left was a top M6 wire ending on a stripe end at ``u_part5``'s east edge (VDD at y = 100.1 um, then VSS at y = 77.95 um). A trial on run C's routed database, with the 13 nets that reached into the keep-outs routed again, was stopped in its second pass of detailed routing for time (285 violations after the first pass), and release 1.2 was the first full route with the keep-outs: its detailed routing ended with no violation after eight passes, and sign-off's routing, LVS and DRC checks passed. The top stops detailed routing after 8 passes (``DETAILED_ROUTE_END_ITERATION``), so that a route that does not converge still ends. The first full route of the top cleared its last 18 violations in pass 8, and the second left 3 after pass 8. ``GDS_ALLOW_EMPTY`` is ``fake.*`` for the register files, and the top merges the partition's GDS from its ECO (``ADDITIONAL_GDS``).
 
 ECO
 ~~~
@@ -552,8 +552,20 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +14.3 ps
      - +7.5 ps after the threshold ECO (−4.6 ps routed, in the flow's report with the flow constraints)
      - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
+   * - partition, "Release 1.2"
+     - +188.1 ps
+     - +131.4 ps
+     - +130.5 ps
+     - +138.4 ps
+     - the same measurement, on the release run's databases
+   * - top, "Release 1.2"
+     - +36.9 ps
+     - −30.7 ps
+     - +27.2 ps
+     - +7.3 ps after the threshold ECO (+4.2 ps routed, in the flow's report with the flow constraints)
+     - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases
 
-Twelve partition runs and four top runs reached GDS from synthesis. Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. Five partition runs and four top runs have a figure at all three stages, so the table covers at least three full runs at each level. The five partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
+Thirteen partition runs and five top runs reached GDS from synthesis. Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. Six partition runs and five top runs have a figure at all three stages, so the table covers at least three full runs at each level. Five of the partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). Release 1.2 has the same placement and a clock tree with the LVT swap. The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
 
 .. list-table:: Stage WNS less extracted WNS, against the margin set
    :header-rows: 1
@@ -602,16 +614,24 @@ Twelve partition runs and four top runs reached GDS from synthesis. Runs A and B
      - +28.0 ps
      - −0.7 ps
      - +6.8 ps (pass)
+   * - partition, "Release 1.2"
+     - +49.8 ps
+     - −6.9 ps
+     - −7.8 ps (pass)
+   * - top, "Release 1.2"
+     - +29.5 ps
+     - −38.1 ps
+     - +19.8 ps (pass)
    * - margin in ``margins.tcl``
      - 40 ps
      - 25 ps
      - 20 ps
 
-The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one and after it (releases 1.0 and 1.1 and the partition's repeats), the WNS lost from global route to extraction is at most 18.1 ps, under the 20 ps global-route margin, and from the clock tree on the extracted WNS of either level lies within 4 ps of the estimate. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were.
+The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one and after it (releases 1.0, 1.1 and 1.2 and the partition's repeats), the WNS lost from global route to extraction is at most 19.8 ps (the top of release 1.2), under the 20 ps global-route margin. Up to release 1.1 the extracted WNS of either level lay within 4 ps of the clock-tree estimate; in release 1.2 the top's clock-tree estimate read 38.1 ps under the extracted WNS, and repair after global route made it up. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were.
 
 The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 
-The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed run has been positive (partition +10.8 to +23.4 ps, top +14.7 ps).
+The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed partition has been positive (+10.8 to +23.4 ps). The top read +14.7 ps in its rebuilt run, but −1.6 ps and −19.9 ps at FF in releases 1.1 and 1.2, on QDR input registers whose capture clock arrives late; that is a clock miss, not a margin miss (see the port skew in ``signoff/pending``).
 
 Limits of version one
 ---------------------

@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.2 <2026-12-22-release-1.2.rst>`_
+     - top
+     - make signoff from a clean clone, SIGNOFF FAIL (hold at FF, clocks; routing, lvs and drc pass but their pending rows found nothing)
+     - +7.3 ps after the threshold ECO (+4.2 ps before it, flow report)
+     - 0
+     - −19.9 ps at FF on 31 QDR inputs (fails)
+     - 0
+     - 0 (detailed route, 8 passes, 1 h 21 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.2 <2026-12-22-release-1.2.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +138.4 ps
+     - 0
+     - +17.5 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `late port-register leaves, run C <2026-12-21-scc_top-late-port-leaves.rst>`_
      - top
      - release 1.1 placement to the threshold ECO's GDS, sign-off of clocks, electrical, slack, parasitics, lvs, routing and corners (port skew 75.5 ps, clock slew at TT, output hold at FF, slew, one short)

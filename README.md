@@ -2,33 +2,33 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-21-release-1.1-top-small.png)
+![scc_top routed](runs/2026-12-22-release-1.2-top-small.png)
 
-The routed top of release 1.1: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
+The routed top of release 1.2: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.1, made from commit `f2feba3`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-21-release-1.1.rst)) unless its source names another run. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL, on hold, which no pending row covered at the time of the run: setup, slew, capacitance, fanout, IR drop, the scan links, the proofs against the RTL, the bench, coverage and gate-level simulation pass, and it misses hold at FF by 1.6 ps on six QDR input registers, `core_clk` port skew (77.9 ps against 55.6 ps), clock slew at TT on 3 pins, and has one short to VDD on a clock net beside `u_part5`, the only violation that detailed routing left (release 1.0: 138). Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of release 1.0 ([Implementation flow chapter](doc/flow.rst)).
+**Release 1.2, made from commit `a5816d9`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.2.rst)) unless its source names another run; the clone started at `efcb6b9` and was moved to `a5816d9`, which changes only the top's routing hooks, before the top's routing read them. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL: detailed routing ended with no violation, and routing, LVS and DRC pass (they fail only because their pending rows found nothing to cover, and those rows are now removed); setup, slew, capacitance, fanout, clock slew, IR drop, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass. It misses `core_clk` port skew (135.8 ps at SS against 55.6 ps) and hold at FF by 19.9 ps on 31 QDR input registers, both from one cause: the port registers at the far ends of the strips hang behind chains of wire buffers that the clock-tree repair puts in after the tree is balanced, and the LVT-only rule for the clock tree made each of them slower than in release 1.1 (77.9 ps and −1.6 ps there). Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of release 1.0 ([Implementation flow chapter](doc/flow.rst)).
 
-After release 1.1, a probe of its databases found RVT and SLVT cells on the clock trees (7 in the partition, 118 at the top), against the kit rule of LVT buffers and inverters only. The clock-tree hook now swaps them to their LVT cells (commit `803803c`). A later top run from release 1.1's placement ([late port-register leaves](runs/2026-12-21-scc_top-late-port-leaves.rst)) built the top's tree with the swap (181 cells, none left) and with the `BUFx12f` gate leaf buffer, which removed the clock slew misses on the pending list's pins. The swap turned one SLVT wire buffer that drives a single register 30 um away into its slower LVT cell, and that pin missed clock slew at TT (91.8 ps). The run's step for late port registers mended the event ports but left the QDR registers both early and late (port skew 75.5 ps), so it was taken out again.
+Since release 1.1: the clock trees of both levels hold LVT buffers and inverters only, as the kit rule asks (a walk of both final databases found no other cell); the pending list's gate leaf buffer is a `BUFx12f`, and no clock pin misses slew; and M6 keep-outs along the partitions' east and west edges took away the short that two earlier routes had left on `u_part5`'s east edge.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +135.8 ps; top +7.5 ps after the threshold ECO (−4.6 ps before it, flow report) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| hold at SS and FF | ≥ 0 | partition +16.9 ps; top −1.6 ps at FF on 6 QDR input endpoints (fails, their capture clock is late); flat timing −2.0 ps functional and −5.1 ps shift at FF (fails) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.4%, top 13.2% after the threshold ECO (`make measure-vt`) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (releases 1.0 and 1.1 rebuilt the same placement) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +7.3 ps after the threshold ECO (+4.2 ps before it, flow report) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| hold at SS and FF | ≥ 0 | partition +17.5 ps; top −19.9 ps at FF on 31 QDR input endpoints (fails, their capture clock is up to 135 ps late); flat timing −21.4 ps functional and −12.0 ps shift at FF (fails) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.4% after the threshold ECO (`make measure-vt`) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (releases 1.0, 1.1 and 1.2 rebuilt the same placement) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.21% VDD, 0.22% VSS; top 1.68% VDD (11.8 mV), 1.50% VSS (10.5 mV) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.48% mean, 11.58% largest (fails after three attempts, see `signoff/pending`); top 3.19% mean, 13.04% largest (fails) | [release 1.1](runs/2026-12-21-release-1.1.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +132.5 ps, extracted +135.8 ps (passes); top: global route +14.3 ps, extracted +7.5 ps after the threshold ECO (passes, 6.8 ps; −4.6 ps before the ECO, flow report) | [release 1.1](runs/2026-12-21-release-1.1.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in release 1.1 at both levels) |
-| power | recorded | partition 18.1 mW, top 153.7 mW with its eight partitions | [release 1.1](runs/2026-12-21-release-1.1.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% VDD (11.8 mV), 1.50% VSS (10.5 mV) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 3.53% mean, 12.14% largest (fails) | [release 1.2](runs/2026-12-22-release-1.2.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +27.2 ps, extracted +7.3 ps after the threshold ECO (passes, 19.8 ps) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in release 1.2 at both levels) |
+| power | recorded | partition 18.0 mW, top 153.7 mW with its eight partitions | [release 1.2](runs/2026-12-22-release-1.2.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -106,7 +106,7 @@ The chain lengths are those of the frozen RTL's placed databases. `make scan-shi
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (5 h 26 min for release 1.1 on a slower build machine, 4 h 51 min for release 1.0, outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (4 h 35 min for release 1.2, 5 h 26 min for release 1.1 on a slower build machine, outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
@@ -133,15 +133,13 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Closed and open items
 
-Closed in release 1.1: the partition is signed off; at the top, setup, slew, capacitance, fanout, parasitics, IR drop, the partition master, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass; the stage margin passes at both levels, and its table holds five full partition runs and four full top runs; the views build (`make views`); scan shift passes on both levels.
+Closed in release 1.2: the partition is signed off; at the top, setup, slew, capacitance, fanout, clock slew, parasitics, IR drop, routing, LVS, DRC, the partition master, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass; the clock trees of both levels hold LVT buffers and inverters only; the stage margin passes at both levels; the views build (`make views`); scan shift passes on both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Hold at FF misses by 1.6 ps on 6 QDR input endpoints of the top in release 1.1 (flat timing −2.0 ps functional and −5.1 ps shift). Their capture registers at the east end of the south strip are clocked 50.6 to 57.5 ps after the mean clock latency at SS, while the input budget counts from the mean.
-- `core_clk` port skew at the top is 77.9 ps at SS against 55.6 ps in release 1.1 (71.0 ps in release 1.0, 67.2 ps in runs A and B). The event-port registers of the north strip (25 over, up to 77.9 ps late) and the QDR registers at the east end of the south strip (34 over, up to 57.7 ps) hang at the ends of the longest branches, and the clock-tree hook only delays early port registers. Clock slew at TT misses on 3 pending-list pins (66.1 ps against 60 ps) with the `BUFx6f` leaf buffer of release 1.1, where run B's `BUFx12f` passed.
-- Detailed routing of the top left 2 violations in release 1.1 (1 h 28 min on 12 threads), one M6 short of a clock net to VDD at the north-east corner of `u_part5`, which sign-off reads as 1 short and 2 DRC markers. Release 1.0 left 138. The later top run left its only short on the same east edge of `u_part5` (M6, x = 240.18 to 240.24 um), so the edge itself is the likely cause.
-- The clock trees of release 1.1 hold RVT and SLVT wire buffers and dummy loads (7 cells in the partition, 118 at the top) against the kit rule. The clock-tree hook swaps them from commit `803803c`, which no full run has used yet.
-- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in both releases.
+- `core_clk` port skew at the top is 135.8 ps at SS against 55.6 ps in release 1.2 (77.9 ps in release 1.1), 112.6 ps at TT and 102.3 ps at FF. The port registers at the far ends of the south and north strips hang behind chains of wire buffers that `repair_clock_nets` puts in after the tree builder has balanced the tree (six in series before the QDR registers at the east end of the south strip, and a 78 um wire across a north partition with 65 ps of extracted delay before some event-port registers), and the LVT swap made each buffer of those chains slower. The clock-tree hook delays only early port registers. Five attempts are recorded in `signoff/pending`, the last a clock ECO on release 1.2's routed top (see its run record).
+- Hold at FF misses by 19.9 ps on 31 QDR input endpoints of the top in release 1.2 (flat timing −21.4 ps functional and −12.0 ps shift). Their capture registers are the late ones above, while the input budget counts from the mean.
+- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
 - The partition's surviving control mutants need traffic that the interface contract rules out, or change only power (in-flight entries 4 and 5, the skid hold path, the partition's own `init_done` input gate and the bank read enable). The Specification chapter, section Logic kept beyond the contract, states why each is kept. The top's mutants check passes and leaves survivors in the write-back engine's command credit (`credit`), in the schedulers of partitions other than `u_part0` (`refresh_nom`, `nom_set`, `base_nom_class`, a summary clear), in a class bound and in the skid hold. Testbench steps that caught all but the skid hold at the top lowered the partition's own mutants check under its bar of 85% and were taken out again; better steps are still open.
