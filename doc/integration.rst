@@ -3,7 +3,7 @@ Integration
 
 The chip places four copies of ``scc_top``, one for each pair of packet pipelines. Each copy is a hard block of 492.364 um x 246.182 um that contains eight placed copies of the hardened ``scc_partition`` and the top's own logic. Signals route inside the block on M1 to M7, and M8 and M9 carry its power mesh. The block's supply pins are the M9 straps of that mesh, and its signal pins lie on the north, south and west edges. The east edge has no pins.
 
-The block is not signed off (see the README). The figures below come from the run "Release 1.1", one ``make signoff`` from a clean checkout. The pin positions and clock latencies were read from its final database of the top, and the timing, IR-drop and power figures come from its sign-off of both levels. A figure from another run names that run.
+The block is not signed off (see the README). The figures below come from the run "Release 1.2", one ``make signoff`` from a clean checkout. The pin positions and clock latencies were read from its final database of the top, and the timing, IR-drop and power figures come from its sign-off of both levels. A figure from another run names that run.
 
 Outline
 -------
@@ -37,7 +37,7 @@ The abstract (``scc_top.lef``) obstructs the layers M1 to M9 over the whole die 
 Pin map
 -------
 
-Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge. The event, clock, reset, configuration and scan pins are kept together in their groups at a pitch of 0.096 um, so an event port takes 2.6 um of the north edge. The QDR pins are placed one by one from 10% to 90% of the south edge, 1.248 um to 1.296 um apart, in the order of the table. The positions are the pin centers along the edge, read with OpenROAD from the final database of the top in Release 1.1 by ``make integration-figures``, which also lists every pin in ``build/integration/pins.tsv``. Pins are placed after global placement, so the floorplan database holds the supply pins only. The written LEF has the same positions.
+Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge. The event, clock, reset, configuration and scan pins are kept together in their groups at a pitch of 0.096 um, so an event port takes 2.6 um of the north edge. The QDR pins are placed one by one from 10% to 90% of the south edge, 1.248 um to 1.296 um apart, in the order of the table. The positions are the pin centers along the edge, read with OpenROAD from the final database of the top in Release 1.2 by ``make integration-figures`` (the same positions as in Release 1.1), which also lists every pin in ``build/integration/pins.tsv``. Pins are placed after global placement, so the floorplan database holds the supply pins only. The written LEF has the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ A budget counts from the mean clock arrival at the block's registers. The constr
 
 The event and QDR inputs go straight to their pin registers, and each output comes straight from a register, so the chip can time these ports against the Liberty views alone. The QDR budget is the tight one, because the controller and its PHY sit at the die edge. The chip's part of each QDR path, from its register to the pin or from the pin to its register, must fit in 720 ps at the slow corner.
 
-With minimum delays of 0, Release 1.1 misses hold at the fast corner by up to 1.6 ps on six QDR read data inputs (``qdr_rd_data[111]``, ``qdr_rd_data[117]``, ``qdr_rd_data[125]``, ``qdr_rd_data[126]``, ``qdr_rd_data[128]`` and ``qdr_rd_data[131]``), in both modes. Their registers are clocked 41 to 49 ps after the mean at the fast corner, while the budget counts from the mean.
+With minimum delays of 0, Release 1.2 misses hold at the fast corner by up to 19.9 ps on 31 QDR read data inputs (the worst ``qdr_rd_data[141]``), in both modes. Their registers are clocked up to 90 ps after the mean of the top's registers at the fast corner (see the table under `Clocks`_), while the budget counts from the mean. Release 1.1 missed by 1.6 ps on six of them.
 
 Clocks
 ------
@@ -162,7 +162,7 @@ Clocks
 
 The chip's tree must therefore aim each block's clock pin at the chip's mean register latency less the block's mean register latency. The block does the same with its partitions: their pins are delayed until the pin latency plus the partition's mean meets the top's mean. The views folder holds the block's mean for each clock and corner (``scc_top_<corner>.latency``).
 
-.. list-table:: Clock latency from the block's clock pin, midway between early and late, run "Release 1.1"
+.. list-table:: Clock latency from the block's clock pin, midway between early and late, run "Release 1.2"
    :header-rows: 1
 
    * - clock and registers
@@ -170,41 +170,41 @@ The chip's tree must therefore aim each block's clock pin at the chip's mean reg
      - typical
      - fast
    * - ``core_clk``, mean of the top's registers (5,473)
-     - 436.5 ps
-     - 334.4 ps
-     - 277.9 ps
+     - 446.2 ps
+     - 338.5 ps
+     - 278.8 ps
    * - ``core_clk``, event port registers (56)
-     - 389.5 to 514.4 ps, mean 451.4 ps
-     - 302.6 to 408.0 ps, mean 353.0 ps
-     - 254.9 to 349.7 ps, mean 298.9 ps
+     - 413.5 to 576.4 ps, mean 458.3 ps
+     - 315.1 to 451.1 ps, mean 352.9 ps
+     - 260.7 to 381.0 ps, mean 294.3 ps
    * - ``core_clk``, QDR input registers (145)
-     - 415.4 to 494.2 ps, mean 453.6 ps
-     - 321.7 to 385.7 ps, mean 352.5 ps
-     - 270.2 to 326.7 ps, mean 297.2 ps
+     - 451.7 to 581.9 ps, mean 508.7 ps
+     - 344.3 to 445.4 ps, mean 388.3 ps
+     - 284.3 to 368.9 ps, mean 321.0 ps
    * - ``core_clk``, QDR output registers (170)
-     - 415.2 to 494.2 ps, mean 451.8 ps
-     - 321.5 to 385.6 ps, mean 351.0 ps
-     - 270.1 to 326.7 ps, mean 295.9 ps
+     - 451.7 to 581.9 ps, mean 504.2 ps
+     - 344.3 to 445.5 ps, mean 384.8 ps
+     - 284.2 to 369.0 ps, mean 318.1 ps
    * - ``core_clk``, partition clock pins (8)
-     - 306.3 to 332.5 ps, mean 318.0 ps
-     - 236.3 to 258.9 ps, mean 244.5 ps
-     - 197.0 to 218.0 ps, mean 203.5 ps
+     - 307.4 to 327.3 ps, mean 318.5 ps
+     - 233.1 to 251.2 ps, mean 241.7 ps
+     - 191.0 to 208.0 ps, mean 198.3 ps
    * - ``mgmt_clk``, mean of all its registers (108)
-     - 229.9 ps
-     - 178.5 ps
-     - 150.5 ps
+     - 257.3 ps
+     - 194.3 ps
+     - 159.0 ps
    * - ``mgmt_clk``, registers behind the configuration inputs (73)
-     - 211.8 to 244.9 ps
-     - 165.9 to 190.3 ps
-     - 141.1 to 160.8 ps
+     - 249.6 to 265.3 ps
+     - 188.2 to 199.1 ps
+     - 153.7 to 161.9 ps
    * - ``mgmt_clk``, registers behind the configuration outputs (35)
-     - 211.8 to 244.1 ps
-     - 165.9 to 189.5 ps
-     - 141.1 to 160.1 ps
+     - 249.9 to 265.3 ps
+     - 188.4 to 199.1 ps
+     - 153.9 to 161.9 ps
 
-The figures leave out the driving cell of the clock pin, as the views do, and the means are those of the views' latency files. With the ``BUFx2_ASAP7_75t_R`` of the constraints, sign-off puts the ``core_clk`` mean at the slow corner at 458.7 ps. The partitions' own mean register latency is 125.0 ps at the slow corner (96.6 ps typical, 81.5 ps fast), so their registers are clocked close to the top's mean.
+The figures leave out the driving cell of the clock pin, as the views do, and the means are those of the views' latency files. With the ``BUFx2_ASAP7_75t_R`` of the constraints, sign-off puts the ``core_clk`` mean at the slow corner at 470.6 ps. The partitions' own mean register latency is 128.0 ps at the slow corner (98.1 ps typical, 82.0 ps fast), so their registers are clocked close to the top's mean.
 
-The event port registers are clocked up to about 78 ps behind the mean (514.4 ps against 436.5 ps at the slow corner), and the QDR registers up to about 58 ps. Sign-off allows port registers 55.6 ps, so it counts a miss of the ``core_clk`` port skew at every corner. At the slow corner 59 of the 372 port registers are over, 25 event port registers and 34 QDR registers, and the worst is 77.9 ps late. At the typical and fast corners the 25 event port registers alone are over, by at most 73.5 ps and 71.9 ps.
+The event port registers are clocked up to about 130 ps behind the mean (576.4 ps against 446.2 ps at the slow corner), and the QDR registers up to about 136 ps. Sign-off allows port registers 55.6 ps, so it counts a miss of the ``core_clk`` port skew at every corner: 135.8 ps at the slow corner with 134 of the 372 port registers over, 112.6 ps at the typical and 102.3 ps at the fast corner. Release 1.1 missed by 77.9 ps. The late registers hang behind chains of clock wire buffers at the far ends of the north and south strips, which became slower when the clock trees were taken to LVT cells only (see the run record "Release 1.2").
 
 Resets
 ------
@@ -290,7 +290,7 @@ The chip feeds each block at bumps on its M9 straps. Sign-off of the block takes
 
 The static IR-drop limit of the block is 2.5% per rail, measured from the bumps. Because a partition's grid hangs from the top's, the two drops add, and the limit is shared out as 0.5% within the partition and 2.0% within the top. Drop between the chip's supply and the bumps is outside this limit and must be budgeted by the chip.
 
-.. list-table:: Worst static IR drop, run "Release 1.1"
+.. list-table:: Worst static IR drop, run "Release 1.2"
    :header-rows: 1
 
    * - level
@@ -303,12 +303,12 @@ The static IR-drop limit of the block is 2.5% per rail, measured from the bumps.
      - 1.68% (11.8 mV)
      - 1.50% (10.5 mV)
 
-The block drew 153.7 mW in the same run from the activity of the testbench's sustained workload. Sign-off counts each partition with the 18.06 mW of its own run, so the eight partitions account for 144.4 mW, and the 72 register files in them for 108 mW at the specification's 1.5 mW each.
+The block drew 153.7 mW in the same run from the activity of the testbench's sustained workload. Sign-off counts each partition with the 18.05 mW of its own run, so the eight partitions account for 144.4 mW, and the 72 register files in them for 108 mW at the specification's 1.5 mW each.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is its threshold ECO's (``build/scc_top/results/asap7/scc_top/eco_vt``). ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. In Release 1.1 both levels took 1,047 s on four threads.
+``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is its threshold ECO's (``build/scc_top/results/asap7/scc_top/eco_vt``). ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. In Release 1.2 both levels took 763 s on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ ASAP7 has a single set of extraction rules (``rcx_patterns.rules``), so the thre
 
 The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read on the level's final database with its SPEF, and at the top with the partition views, they give the partition's sign-off figures again. At the top, setup agrees with sign-off and hold differs by a few picoseconds.
 
-.. list-table:: ``report_worst_slack`` over the three corners, read back from the views of Release 1.1
+.. list-table:: ``report_worst_slack`` over the three corners, read back from the views of Release 1.2
    :header-rows: 1
 
    * - level and mode
@@ -344,25 +344,25 @@ The SDC files are written from a session that holds the extractions of all three
      - hold
      - sign-off figure
    * - partition, func
-     - +135.81 ps
-     - +16.92 ps
-     - +135.8 ps and +16.9 ps
+     - +137.97 ps
+     - +17.45 ps
+     - +138.4 ps and +17.5 ps
    * - partition, shift
-     - +9,024.81 ps
-     - +16.92 ps
+     - +9,026.97 ps
+     - +17.45 ps
      - shift mode passed
    * - top, func
-     - +7.47 ps
-     - −1.90 ps
-     - +7.5 ps and −1.6 ps
+     - +7.34 ps
+     - −20.91 ps
+     - +7.3 ps and −19.9 ps
    * - top, shift
-     - +738.50 ps
-     - −4.77 ps
-     - +738.5 ps and −1.6 ps
+     - +736.62 ps
+     - −13.09 ps
+     - +736.6 ps and −19.9 ps
 
 The chip times each block with ``scc_top_<corner>.lib``, from the block's clock pins as described under `Clocks`_. For a flat run, ``scc_top.v`` and ``scc_partition.v`` are linked together, ``scc_top_<corner>.spef`` is read for the block and ``scc_partition_<corner>.spef`` once for each partition with ``-path u_part0`` to ``-path u_part7``. The partition's views are needed for the block's own sessions and for that flat run, and not for the chip's placement.
 
-The views of Release 1.1 carry that run's open items. Hold at the fast corner misses by 1.6 ps on six QDR read data inputs (see `Port timing budgets`_), and flat timing of the top with its eight routed partitions gives −2.0 ps in the functional mode and −5.1 ps in the shift mode on ``qdr_rd_data[111]``. The ``core_clk`` port skew is 77.9 ps at the slow corner against 55.6 ps (see `Clocks`_). Three clock pins of the pending list see 66.1 ps of clock slew at the typical corner against 60 ps. Sign-off's trace of the top's GDS finds one short, between VDD and the clock net ``net6575`` at (240.2, 100.1) um on the east edge of ``u_part5``. Detailed routing reports it on M6 and the trace at a V6 via. The DRC deck, run on 250 of the die's 1,250 windows, finds two markers of one M6 rule (``M6.AUX.3``, no bends) at the same spot.
+The views of Release 1.2 carry that run's open items. Hold at the fast corner misses by 19.9 ps on 31 QDR read data inputs (see `Port timing budgets`_), and flat timing of the top with its eight routed partitions gives −21.4 ps in the functional mode and −12.0 ps in the shift mode at the fast corner. The ``core_clk`` port skew is 135.8 ps at the slow corner against 55.6 ps (see `Clocks`_). Routing, the trace of the GDS and the DRC deck (on 250 of the die's 1,250 windows) find nothing, and clock slew passes at every corner.
 
 Estimates
 ---------
