@@ -128,6 +128,57 @@ The port registers spread from 32.7 ps before to 135.8 ps after the mean of 470.
 
 Hold. The QDR input registers on the same leaves capture up to 135 ps after the mean, while the input budget counts from the mean, so 31 of them miss hold at FF, by up to 19.9 ps (``qdr_rd_data[141]``). Flat timing reads −21.4 ps (functional) and −12.0 ps (shift) at FF on the same inputs.
 
+Clock ECO trial
+~~~~~~~~~~~~~~~
+
+After the run, a clock ECO was tried once on the top's final database (the threshold ECO's, with its ``6_final.spef``), outside the flow and outside ``make signoff``, on CPUs 8 to 12 with five threads while the top's sign-off ran beside it. The script read the port registers' clock arrivals at SS as sign-off does (its mean, 470.6 ps, and its latest register, +135.8 ps, matched sign-off's) and took each port-register leaf more than 40 ps from the mean. It connected the leaf's buffer to the net of the ungated tree whose predicted arrival at the leaf's input brought the leaf nearest the mean, where the prediction was the arrival at the net's nearest buffer pin plus 0.3 ps/um of Manhattan distance, within 60 um. The figure of 0.3 ps/um comes from the same database: the median wire delay from a tree buffer's output to the buffer inputs of its net is 0.19 to 0.27 ps/um up to 80 um, and 0.78 ps/um on the two wires of 80 to 100 um. 15 of the 19 leaves moved, two wire buffers were left without loads and removed, and the 14 nets that changed were routed again with the edge keep-outs on incremental global routes (detailed routing: 121, 66, 66, 1, 1 and 0 violations in 1 h 19 min). The result was extracted in a session of its own.
+
+.. list-table:: Port registers of ``core_clk`` against the mean at SS, the trial's own extraction and measurement (flow constraints)
+   :header-rows: 1
+
+   * - leaf
+     - before
+     - predicted
+     - after
+   * - ``clknet_leaf_26_core_clk_regs`` (north strip)
+     - +130.3 ps
+     - +20.6 ps
+     - +30.4 ps
+   * - ``clknet_leaf_27_core_clk_regs`` (north strip)
+     - +93.6 ps
+     - +54.9 ps
+     - +38.3 ps
+   * - ``clknet_leaf_77_core_clk_regs`` (south strip)
+     - +80.7 ps
+     - +20.3 ps
+     - +36.4 ps
+   * - ``clknet_leaf_59_core_clk_regs`` (south strip, east)
+     - +70.4 ps
+     - +44.0 ps
+     - +99.8 ps
+   * - ``clknet_leaf_57_core_clk_regs`` (south strip, east)
+     - +128.8 ps
+     - +55.0 ps
+     - +104.9 ps
+   * - ``clknet_leaf_55_core_clk_regs`` (south strip, east)
+     - +135.5 ps
+     - +88.1 ps
+     - +137.1 ps
+   * - ``clknet_leaf_54_core_clk_regs`` (south strip, east)
+     - +135.8 ps
+     - +119.2 ps
+     - +167.7 ps
+   * - leaves 17 to 20 (north strip, not moved)
+     - +53.0 to +57.4 ps
+     - 
+     - +64.9 to +69.3 ps
+   * - all port registers
+     - −32.7 to +135.8 ps, 212 over 40 ps
+     -
+     - −33.1 to +167.7 ps, 182 over 40 ps
+
+The moves that took a leaf off a chain onto a net outside it worked, within about 17 ps of the prediction. The moves at the east end of the south strip did not: the chosen feeds were earlier nets of the same chain, and each took up to three more leaves with their wires, which slowed the chain itself, so every leaf behind it came later, the worst by 32 ps more than before. The prediction left out the load that a move adds to its feed. Setup on the trial's extraction fell to −47.3 ps (flow constraints, SS; +7.3 ps before), because clock arrivals moved by up to 100 ps. The trial is the fifth recorded attempt at the port skew; its script is not in the flow. A next form would give each moved leaf a buffer of its own near an early feed, so that a feed net takes one buffer input, and would keep feeds off the chains that lead to other late leaves.
+
 Routing, LVS and DRC
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -179,4 +230,5 @@ Unchecked
 ---------
 
 - The move of the clone from ``efcb6b9`` to ``a5816d9`` during the run: the stages that ran before it read no file that the commit changes, but the run is not a single clone of one commit from start to end.
+- The clock ECO trial ran on CPUs that the top's sign-off left free, after the flow had finished; its figures are its own measurement, not sign-off's.
 - The mutants check passes at its bar with surviving mutants listed in its notes (seven at the top); they are not new in this release and have no new test here.
