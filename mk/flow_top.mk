@@ -73,7 +73,7 @@ top-place: kit
 # clock tree, routing and the final database
 top-cts: kit
 	@$(STAMP) check $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/scc_top/post_cts.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl $(VIEW_DIR)/scc_partition_slow.latency $(TOP_SETUP) || { \
+		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/scc_top/post_cts.tcl flow/scc_top/strip_feed.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl $(VIEW_DIR)/scc_partition_slow.latency $(TOP_SETUP) || { \
 		$(TOP_FLOW) do-cts && \
 		$(STAMP) save $(TOP_RESULTS)/4_cts.odb; }
 

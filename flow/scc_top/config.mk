@@ -48,6 +48,14 @@ export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # port registers are delayed toward the mean latency, and far leaves get a buffer at their registers
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# leaves in the south and north strips are fed through columns of clock buffers down the nearest channel
+export CLOCK_STRIP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_STRIP_END_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_STRIP_STEP_UM = 35
+export CLOCK_STRIP_REACH_UM = 200
+export CLOCK_STRIP_TARGET_PS = 10
+export CLOCK_STRIP_GROUP_LEAVES = 6
+export CLOCK_STRIP_GROUP_UM = 60
 # the pending list's entry gates share one tree, with a gate at each of its leaves
 export POST_CTS_TCL = $(REPO_ROOT)/flow/scc_top/post_cts.tcl
 export CLOCK_GATE_MERGE_SINKS = 64

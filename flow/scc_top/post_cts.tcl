@@ -306,4 +306,8 @@ if {[llength $gates] > 1} {
         $excess $ungated_name [$feed getName]]
 }
 
+if {[env_var_exists_and_non_empty CLOCK_STRIP_BUFFER]} {
+    source [file join [file dirname [info script]] strip_feed.tcl]
+}
+
 source $::env(COMMON_DIR)/post_cts.tcl
