@@ -49,6 +49,7 @@ export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 # leaves in the south and north strips are fed through columns of clock buffers down the nearest channel
+export CLOCK_STRIP_CLOCK = core_clk
 export CLOCK_STRIP_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_STRIP_END_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_STRIP_STEP_UM = 35

@@ -136,11 +136,35 @@ proc strip_lead {block master old source x y to_x to_y step label} {
     return $nets
 }
 
+# nets of the clock's own tree, from its source through buffers and inverters, ahead of any gate;
+# leaves and sources are taken from these alone, so that no register changes its clock
+set tree_nets [dict create]
+set pending {}
+foreach source [get_property [get_clocks $::env(CLOCK_STRIP_CLOCK)] sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "strip feed: no net at the source of $::env(CLOCK_STRIP_CLOCK)"
+    }
+    lappend pending [$bterm getNet]
+}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $tree_nets [$net getName]]} continue
+    dict set tree_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![clock_tree_cell [$iterm getInst]]} continue
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+        }
+    }
+}
+
 # strip leaves: clock buffers whose register loads all lie in one strip
 set level_pattern {^clkbuf_([0-9]+_[0-9]+_[0-9]+|regs_|0_)}
 set units [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {![dict exists $tree_nets [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![clock_tree_cell [$driver getInst]]} continue
     set strip ""
@@ -177,7 +201,7 @@ if {![dict size $units]} {
 # sources: nets of the tree builder's own levels, which stand in the spine
 set sources {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {![dict exists $tree_nets [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -186,7 +210,7 @@ foreach net [$block getNets] {
     lappend sources [list $net $inst $x $y]
 }
 
-set mean [mean_clock_arrival core_clk slow]
+set mean [mean_clock_arrival $::env(CLOCK_STRIP_CLOCK) slow]
 sta::worst_slack_cmd max
 set columns 0
 set old_feeds {}
@@ -418,4 +442,4 @@ estimate_parasitics -placement
 foreach line $report {
     puts $line
 }
-puts "strip feed: $columns columns, $removed old feed cells removed, mean now [format %.1f [mean_clock_arrival core_clk slow]] ps"
+puts "strip feed: $columns columns, $removed old feed cells removed, mean now [format %.1f [mean_clock_arrival $::env(CLOCK_STRIP_CLOCK) slow]] ps"
