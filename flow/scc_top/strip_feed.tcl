@@ -212,6 +212,21 @@ foreach net [$block getNets] {
 
 set mean [mean_clock_arrival $::env(CLOCK_STRIP_CLOCK) slow]
 sta::worst_slack_cmd max
+
+# the root: the source net whose driver has the earliest arrival
+set root_x ""
+set earliest inf
+foreach source $sources {
+    lassign $source net inst x y
+    set arrival [output_arrival $inst]
+    if {$arrival ne "" && $arrival < $earliest} {
+        set earliest $arrival
+        set root_x $x
+    }
+}
+if {$root_x eq ""} {
+    error "strip feed: no timed source net"
+}
 set columns 0
 set old_feeds {}
 set report {}
@@ -263,11 +278,17 @@ foreach entry $groups {
     }
     set centre_x [expr {$sum_x / [llength $members]}]
     set centre_y [expr {$sum_y / [llength $members]}]
+    # the channel on the shortest way from the root's x to the group's centre, and of those the
+    # nearest to the centre: in release 1.3 the group between x = 285 and 333 um went down the
+    # channel nearest its centre, beyond it as seen from the root, which made its way about 110 um
+    # longer, and it came 65.9 to 73.9 ps after the mean on the placement estimate, last of all
     set channel ""
     set distance inf
     foreach candidate $channels($strip) {
-        if {abs($candidate - $centre_x) < $distance} {
-            set distance [expr {abs($candidate - $centre_x)}]
+        set way [expr {abs($root_x - $candidate) + abs($candidate - $centre_x)}]
+        set cost [expr {$way * 1e6 + abs($candidate - $centre_x)}]
+        if {$cost < $distance} {
+            set distance $cost
             set channel $candidate
         }
     }
