@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.3, cut off <2026-12-22-release-1.3.rst>`_
+     - top
+     - make signoff from a clean clone to the threshold ECO's GDS and the measurements; the machine was replaced during the top's sign-off (electrical fails on one scan hop's slew, slack passes but for its pending row; clocks, routing, lvs and drc not ended)
+     - +3.2 ps after the threshold ECO (−23.1 ps before it, flow report)
+     - 0
+     - +14.2 ps at FF (flat timing, passes)
+     - 0
+     - 1, a short against an M6 edge keep-out (detailed route, 8 passes, 1 h 24 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.3, cut off <2026-12-22-release-1.3.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +138.4 ps
+     - 0
+     - +17.5 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `release 1.2 <2026-12-22-release-1.2.rst>`_
      - top
      - make signoff from a clean clone, SIGNOFF FAIL (hold at FF, clocks; routing, lvs and drc pass but their pending rows found nothing)

@@ -10,6 +10,8 @@ The routed top of release 1.2: eight partitions in two rows of four, the spine b
 
 Since release 1.1: the clock trees of both levels hold LVT buffers and inverters only, as the kit rule asks (a walk of both final databases found no other cell); the pending list's gate leaf buffer is a `BUFx12f`, and no clock pin misses slew; and M6 keep-outs along the partitions' east and west edges took away the short that two earlier routes had left on `u_part5`'s east edge.
 
+Release 1.3, a `make signoff` run of commit `22d87c1` with the strip feeds of the top's clock tree, was cut off during the top's sign-off when its machine was replaced, and its build folder was lost ([run record](runs/2026-12-22-release-1.3.rst)); the table below therefore still gives release 1.2. As far as it ran, the partition ended in SIGNOFF PASS with the same figures, the top's port registers came within −17.7 to +48.3 ps of the mean at SS in the project's own measurement (135.8 ps in release 1.2), and flat timing passed at SS and FF; it missed slew on one scan hop (372.3 ps against 320) and the stage margin (22.8 ps against 20).
+
 ## Targets and measured results
 
 | target | specification | measured | source |
@@ -137,8 +139,10 @@ Closed in release 1.2: the partition is signed off; at the top, setup, slew, cap
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `core_clk` port skew at the top is 135.8 ps at SS against 55.6 ps in release 1.2 (77.9 ps in release 1.1), 112.6 ps at TT and 102.3 ps at FF. The port registers at the far ends of the south and north strips hang behind chains of wire buffers that `repair_clock_nets` puts in after the tree builder has balanced the tree (six in series before the QDR registers at the east end of the south strip, and a 78 um wire across a north partition with 65 ps of extracted delay before some event-port registers), and the LVT swap made each buffer of those chains slower. The clock-tree hook delays only early port registers. Five attempts are recorded in `signoff/pending`, the last a clock ECO on release 1.2's routed top (see its run record).
-- Hold at FF misses by 19.9 ps on 31 QDR input endpoints of the top in release 1.2 (flat timing −21.4 ps functional and −12.0 ps shift). Their capture registers are the late ones above, while the input budget counts from the mean.
+- `core_clk` port skew at the top is 135.8 ps at SS against 55.6 ps in release 1.2 (77.9 ps in release 1.1), 112.6 ps at TT and 102.3 ps at FF. The port registers at the far ends of the south and north strips hang behind chains of wire buffers that `repair_clock_nets` puts in after the tree builder has balanced the tree (six in series before the QDR registers at the east end of the south strip, and a 78 um wire across a north partition with 65 ps of extracted delay before some event-port registers), and the LVT swap made each buffer of those chains slower. The clock-tree hook delays only early port registers. Six attempts are recorded in `signoff/pending`. The sixth, the clock-tree hook's strip feeds (columns of LVT clock buffers down a channel to each leaf whose registers lie outside the spine), brought the port registers to −17.7 to +48.3 ps of the mean at SS in release 1.3 in the project's own measurement; sign-off's figure for that run was lost with its machine.
+- Hold at FF passed in release 1.3 (flat timing +14.2 ps functional, +13.7 ps shift; sign-off found nothing under its pending row, which is removed); it missed by 19.9 ps on 31 QDR input endpoints of the top in release 1.2 (flat timing −21.4 ps functional and −12.0 ps shift). Their capture registers are the late ones above, while the input budget counts from the mean.
+- Slew at SS on one scan hop of the top in release 1.3 (372.3 ps against 320 ps on four pins of `u_writeback/u_pending/_03078_`): the threshold ECO could not swap its `SDFHx1` driver, since scan flops are on the flow's dont-use list. The ECO may now take a scan flop's SLVT twin for slew; that is not yet run.
+- The top's stage margin in release 1.3: +26.0 ps at global route, +3.2 ps extracted after the threshold ECO, 22.8 ps against 20 (release 1.2: 19.8 ps).
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
