@@ -121,6 +121,42 @@ The top's clock-tree hook now gives each leaf buffer whose registers all lie out
 
 On the final database with its ``6_final.spef``, the project's own arrival script (signoff-style arrivals at SS) put the port registers of ``core_clk`` at −17.7 to +48.3 ps of the mean of 469.2 ps, none over 55.6 ps (release 1.2: +135.8 ps in sign-off). The same leaves read −8.0 to +67.6 ps at the clock-tree stage's estimate and −7.9 to +61.5 ps at the global-route estimate, so the estimate errs late by up to 20 ps on these columns. Sign-off's own port-skew figure for this run was not read.
 
+.. list-table:: Port registers of each column against the mean at SS, by the project's own arrival script (clock-tree estimate, global-route estimate, final extraction)
+   :header-rows: 1
+
+   * - column
+     - clock tree
+     - global route
+     - extracted
+   * - north, first
+     - +28 to +37 ps
+     - +24 to +31 ps
+     - +17 to +23 ps
+   * - north, second
+     - +55 ps
+     - +61 ps
+     - +48 ps
+   * - south, 127 um, first
+     - −8 to +3 ps
+     - −8 to −3 ps
+     - −8 to −3 ps
+   * - south, 127 um, second
+     - +23 to +35 ps
+     - +17 to +23 ps
+     - +17 to +25 ps
+   * - south, 246 um, first
+     - +19 to +37 ps
+     - +34 to +41 ps
+     - +21 to +28 ps
+   * - south, 365 um (group at 285 to 333 um)
+     - +61 to +68 ps
+     - +53 to +56 ps
+     - +37 to +41 ps
+   * - south, 246 um, last
+     - +28 to +41 ps
+     - +26 to +31 ps
+     - +12 to +17 ps
+
 The group at x = 285 to 333 um was fed down the channel at 365 um, the nearest to it, although the tree's root lies west of it; its column was the latest. Commit ``cf76052`` chooses the channel on the shortest way from the root to the group and sets a buffer every 50 um in place of 35; on this run's placement, run from its clock-tree stage after the release run, it gave port registers of −9.6 to +31.6 ps at the global-route estimate and setup +20.2 ps after repair, with no overflow. That variant was not routed or extracted.
 
 Misses
