@@ -128,34 +128,36 @@ On the final database with its ``6_final.spef``, the project's own arrival scrip
      - clock tree
      - global route
      - extracted
-   * - north, first
+   * - ``north_0``
      - +28 to +37 ps
      - +24 to +31 ps
      - +17 to +23 ps
-   * - north, second
+   * - ``north_1``
      - +55 ps
      - +61 ps
      - +48 ps
-   * - south, 127 um, first
+   * - ``south_2``
      - −8 to +3 ps
      - −8 to −3 ps
      - −8 to −3 ps
-   * - south, 127 um, second
+   * - ``south_3``
      - +23 to +35 ps
      - +17 to +23 ps
      - +17 to +25 ps
-   * - south, 246 um, first
+   * - ``south_4``
      - +19 to +37 ps
      - +34 to +41 ps
      - +21 to +28 ps
-   * - south, 365 um (group at 285 to 333 um)
+   * - ``south_5``
      - +61 to +68 ps
      - +53 to +56 ps
      - +37 to +41 ps
-   * - south, 246 um, last
+   * - ``south_6``
      - +28 to +41 ps
      - +26 to +31 ps
      - +12 to +17 ps
+
+The script numbered the columns in its own order, and which of the hook's ten columns each name stands for was not written down, except ``south_5``, the group at x = 285 to 333 um (+61 to +68 ps there, +65.9 to +73.9 ps in the hook's own figure); the three columns of one to three registers are not in the table.
 
 The group at x = 285 to 333 um was fed down the channel at 365 um, the nearest to it, although the tree's root lies west of it; its column was the latest. Commit ``cf76052`` chooses the channel on the shortest way from the root to the group and sets a buffer every 50 um in place of 35; on this run's placement, run from its clock-tree stage after the release run, it gave port registers of −9.6 to +31.6 ps at the global-route estimate and setup +20.2 ps after repair, with no overflow. That variant was not routed or extracted.
 
