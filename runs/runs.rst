@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.4 <2026-12-22-release-1.4.rst>`_
+     - top
+     - make signoff from a clean clone, SIGNOFF FAIL only on the pending rows of slack and clocks, which found nothing (both pass without them, --only)
+     - +5.2 ps after the threshold ECO (−14.8 ps before it, flow report)
+     - 0
+     - +10.4 ps at FF
+     - 0
+     - 0 (detailed route, 8 passes, 40 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.4 <2026-12-22-release-1.4.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +138.4 ps
+     - 0
+     - +17.5 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `release 1.3, cut off <2026-12-22-release-1.3.rst>`_
      - top
      - make signoff from a clean clone to the threshold ECO's GDS and the measurements; the machine was replaced during the top's sign-off (electrical fails on one scan hop's slew, slack passes but for its pending row; clocks, routing, lvs and drc not ended)

@@ -13,16 +13,16 @@ scc_partition,synth_cells,11316
 scc_partition,timed_endpoints,7584
 scc_partition,wire_length_um,115610
 scc_top,bench_events_per_ns,1.7439
-scc_top,cell_area_um2,5699.99
+scc_top,cell_area_um2,5690.44
 scc_top,core_area_um2,117925
 scc_top,die_area_um2,121211
 scc_top,excepted_endpoints,256
 scc_top,exceptions,7
-scc_top,hold_slack_ns,-0.019887
+scc_top,hold_slack_ns,0.010381
 scc_top,max_delays_ns,1.111
 scc_top,period_ns,1.111
-scc_top,power_mw,153.656
-scc_top,setup_slack_ns,0.007336
+scc_top,power_mw,153.777
+scc_top,setup_slack_ns,0.005182
 scc_top,synth_cells,19065
 scc_top,timed_endpoints,24550
-scc_top,wire_length_um,678482
+scc_top,wire_length_um,678768

@@ -2,15 +2,11 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-22-release-1.2-top-small.png)
+![scc_top routed](runs/2026-12-22-release-1.4-top-small.png)
 
-The routed top of release 1.2: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
+The routed top of release 1.4: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.2, made from commit `a5816d9`. The design is not signed off.** Every figure below comes from the release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.2.rst)) unless its source names another run; the clone started at `efcb6b9` and was moved to `a5816d9`, which changes only the top's routing hooks, before the top's routing read them. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL: detailed routing ended with no violation, and routing, LVS and DRC pass (they fail only because their pending rows found nothing to cover, and those rows are now removed); setup, slew, capacitance, fanout, clock slew, IR drop, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass. It misses `core_clk` port skew (135.8 ps at SS against 55.6 ps) and hold at FF by 19.9 ps on 31 QDR input registers, both from one cause: the port registers at the far ends of the strips hang behind chains of wire buffers that the clock-tree repair puts in after the tree is balanced, and the LVT-only rule for the clock tree made each of them slower than in release 1.1 (77.9 ps and −1.6 ps there). Each miss is listed in `signoff/pending` with its cause. Version one of the flow is the flow of release 1.0 ([Implementation flow chapter](doc/flow.rst)).
-
-Since release 1.1: the clock trees of both levels hold LVT buffers and inverters only, as the kit rule asks (a walk of both final databases found no other cell); the pending list's gate leaf buffer is a `BUFx12f`, and no clock pin misses slew; and M6 keep-outs along the partitions' east and west edges took away the short that two earlier routes had left on `u_part5`'s east edge.
-
-Release 1.3, a `make signoff` run of commit `22d87c1` with the strip feeds of the top's clock tree, was cut off during the top's sign-off when its machine was replaced, and its build folder was lost ([run record](runs/2026-12-22-release-1.3.rst)); the table below therefore still gives release 1.2. As far as it ran, the partition ended in SIGNOFF PASS with the same figures, the top's port registers came within −17.7 to +48.3 ps of the mean at SS in the project's own measurement (135.8 ps in release 1.2), and flat timing passed at SS and FF; it missed slew on one scan hop (372.3 ps against 320) and the stage margin (22.8 ps against 20).
+**Release 1.4, made from commit `1ab9379`. The design is not signed off.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.4.rst)) ends in SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose only failed checks, slack and clocks, fail because their pending rows found nothing to cover: every timing and clock item passes, `core_clk` port skew among them (23.5 ps at SS against 55.6 ps; 135.8 ps in release 1.2), and detailed routing, LVS, DRC, IR drop, electrical, the proofs, the bench, coverage, mutants and gate-level simulation pass. Those rows are removed since, and the two groups passed without them (`signoff run ... --only slack,clocks` on the same build); a clean `make signoff` of the commit without the rows has not been run. The project's own measurements miss the RC correlation at both levels and the top's stage margin (21.2 ps against 20). The table below still gives release 1.2's figures where no later run is named. Release 1.3 was cut off during the top's sign-off ([run record](runs/2026-12-22-release-1.3.rst)).
 
 ## Targets and measured results
 
