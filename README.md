@@ -133,12 +133,11 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 Closed in release 1.2: the partition is signed off; at the top, setup, slew, capacitance, fanout, clock slew, parasitics, IR drop, routing, LVS, DRC, the partition master, the scan links, the proofs against the RTL, the bench, coverage, mutants and gate-level simulation pass; the clock trees of both levels hold LVT buffers and inverters only; the stage margin passes at both levels; the views build (`make views`); scan shift passes on both levels.
 
+Closed in release 1.4: `core_clk` port skew at the top (23.5 ps at SS against 55.6 ps, after six recorded attempts the clock-tree hook's strip feeds), hold at FF (+10.4 ps), and slew; sign-off's slack and clocks pass once their pending rows are removed.
+
 Open, each in `signoff/pending` with its figure and cause:
 
-- `core_clk` port skew at the top is 135.8 ps at SS against 55.6 ps in release 1.2 (77.9 ps in release 1.1), 112.6 ps at TT and 102.3 ps at FF. The port registers at the far ends of the south and north strips hang behind chains of wire buffers that `repair_clock_nets` puts in after the tree builder has balanced the tree (six in series before the QDR registers at the east end of the south strip, and a 78 um wire across a north partition with 65 ps of extracted delay before some event-port registers), and the LVT swap made each buffer of those chains slower. The clock-tree hook delays only early port registers. Six attempts are recorded in `signoff/pending`. The sixth, the clock-tree hook's strip feeds (columns of LVT clock buffers down a channel to each leaf whose registers lie outside the spine), brought the port registers to −17.7 to +48.3 ps of the mean at SS in release 1.3 in the project's own measurement; sign-off's figure for that run was lost with its machine.
-- Hold at FF passed in release 1.3 (flat timing +14.2 ps functional, +13.7 ps shift; sign-off found nothing under its pending row, which is removed); it missed by 19.9 ps on 31 QDR input endpoints of the top in release 1.2 (flat timing −21.4 ps functional and −12.0 ps shift). Their capture registers are the late ones above, while the input budget counts from the mean.
-- Slew at SS on one scan hop of the top in release 1.3 (372.3 ps against 320 ps on four pins of `u_writeback/u_pending/_03078_`): the threshold ECO could not swap its `SDFHx1` driver, since scan flops are on the flow's dont-use list. The ECO may now take a scan flop's SLVT twin for slew; that is not yet run.
-- The top's stage margin in release 1.3: +26.0 ps at global route, +3.2 ps extracted after the threshold ECO, 22.8 ps against 20 (release 1.2: 19.8 ps).
+- The top's stage margin: +26.4 ps at global route, +5.2 ps extracted after the threshold ECO in release 1.4, 21.2 ps against 20 (22.8 ps in release 1.3, 19.8 ps in release 1.2); the worst final endpoint is `u_writeback/cmd_valid[0]`, whose path has not been read.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
