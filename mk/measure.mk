@@ -163,11 +163,15 @@ measure-stage-margin-damaged:
 	python3 flow/measure/damage.py spef-scale $(MEASURE_SPEF) $(DAMAGED_OUT)/spef_high.spef 3
 	$(call expect_failure,measure-stage-margin MEASURE_SPEF=$(DAMAGED_OUT)/spef_high.spef MEASURE_OUT=$(DAMAGED_OUT)/stage_margin,stage_margin,^stage margin: FAIL extracted WNS)
 
-# the functional constraints at a 700 ps core_clk period, at the slow corner only
+# the functional constraints at a 700 ps core_clk period, at the slow corner only; the partitions linked
+# to their Liberty view in place of their netlist; the partition SPEF without its clock nets
 measure-flat-damaged:
 	@mkdir -p $(DAMAGED_OUT)
 	printf 'set core_period 700\nset mgmt_period 4000\nset scan_enable 0\nsource %s\n' $(CURDIR)/constraints/scc_top.sdc > $(DAMAGED_OUT)/scc_top_fast_clock.sdc
 	$(call expect_failure,measure-flat-one FLAT_MODE_SDC=$(DAMAGED_OUT)/scc_top_fast_clock.sdc FLAT_OUT=$(DAMAGED_OUT)/flat,flat,^flat timing: FAIL negative slack)
+	$(call expect_failure,measure-flat-one FLAT_EXTRA_LIBERTY=$(CURDIR)/$(MEASURE_VIEWS)/scc_partition_slow.lib FLAT_OUT=$(DAMAGED_OUT)/flat_view,flat_view,^flat timing: FAIL u_part[0-7] is linked to a Liberty cell)
+	python3 flow/measure/damage.py spef $(FLAT_PARTITION_SPEF) $(DAMAGED_OUT)/partition_no_clock_nets.spef
+	$(call expect_failure,measure-flat-one FLAT_PARTITION_SPEF=$(DAMAGED_OUT)/partition_no_clock_nets.spef FLAT_OUT=$(DAMAGED_OUT)/flat_spef,flat_spef,^flat timing: FAIL [0-9]+ drivers with loads have no parasitics)
 
 FLAT_MODE_SDC ?= constraints/scc_top_func.sdc
 .PHONY: measure-flat-one

@@ -13,7 +13,23 @@ if {$top_spef ne "none"} {
 }
 suppress_msg 1212
 
-# the partition must link to its netlist, so its Liberty view is never read here
+proc pin_or_port {name} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports -quiet $name]
+    }
+    return $object
+}
+
+
+# the partition must link to its netlist, so its Liberty view is never read here: the views that
+# the top's other measurements name in MEASURE_LIBS_SLOW and MEASURE_LIBS_FAST are dropped, since a
+# view read here would link every partition as one cell and leave the partition SPEF unread
+unset -nocomplain ::env(MEASURE_LIBS_SLOW) ::env(MEASURE_LIBS_FAST)
+if {[info exists ::env(FLAT_EXTRA_LIBERTY)] && $::env(FLAT_EXTRA_LIBERTY) ne ""} {
+    # only to show that the check fails on a partition linked to a Liberty cell (measure-flat-damaged)
+    set ::env(MEASURE_LIBS_[string toupper $corner]) $::env(FLAT_EXTRA_LIBERTY)
+}
 read_corner_liberty $corner
 read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
@@ -24,10 +40,86 @@ if {[llength $partitions] != 8} {
     error "found [llength $partitions] scc_partition instances, 8 expected"
 }
 foreach partition $partitions {
+    if {![get_property [get_cells $partition] is_hierarchical]} {
+        puts "flat timing: FAIL $partition is linked to a Liberty cell, not to the partition's netlist"
+        exit 1
+    }
+}
+foreach partition $partitions {
     read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
 }
 if {$top_spef ne "none"} {
     read_spef $top_spef
+}
+
+# every driver with a load must have parasitics, or the figures are not those of the layout; outputs
+# that drive nothing (the tree's dummy loads, an unused tie output) have no wire to annotate
+set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    puts "flat timing: FAIL cannot read the parasitic annotation report:\n$annotation"
+    exit 1
+}
+set unannotated {}
+set unloaded 0
+set partial 0
+set listed_partial 0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        puts "flat timing: FAIL cannot find the unannotated driver $name"
+        exit 1
+    }
+    set loads {}
+    if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {![llength $loads]} {
+        incr unloaded
+        continue
+    }
+    # a net across a partition pin is annotated in two pieces, the top's SPEF to the pin and the
+    # partition's beyond it, which the report counts as partially unannotated
+    # (the report names the driver or a load at the top, whose net meets a partition pin, or the first
+    # pin inside the partition, whose net there carries the name of the partition port that it meets)
+    if {$section eq "partially unannotated"} {
+        if {[regexp {^(u_part[0-9]+)/} $name -> partition]} {
+            set port_name [lindex [split [get_full_name $net] /] end]
+            set across [expr {[get_pins -quiet $partition/$port_name] ne ""}]
+        } else {
+            set levels [lsort -unique [lmap other [get_pins -quiet -of_objects $net] {
+                expr {[regexp {^(u_part[0-9]+)/} [get_full_name $other] -> partition] ? $partition : "top"}
+            }]]
+            set across [expr {[lsearch -not $levels top] >= 0}]
+        }
+        if {$across} {
+            incr partial
+            continue
+        }
+    }
+    lappend unannotated "$section $name"
+}
+regexp {Found (\d+) partially unannotated drivers} $annotation -> listed_partial
+puts "  parasitic annotation: $listed unannotated and $listed_partial partially unannotated drivers listed;\
+    $unloaded drive no load, $partial are nets annotated in pieces across a partition pin,\
+    [llength $unannotated] have loads and no parasitics"
+if {[llength $unannotated] && $top_spef ne "none"} {
+    foreach driver [lrange $unannotated 0 9] {
+        puts "    $driver"
+    }
+    puts "flat timing: FAIL [llength $unannotated] drivers with loads have no parasitics"
+    exit 1
 }
 
 set ::clock_tree_built 1
@@ -45,14 +137,6 @@ if {[info exists ::scan_enable] && $::scan_enable} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
-
-proc pin_or_port {name} {
-    set object [get_pins -quiet $name]
-    if {$object eq ""} {
-        set object [get_ports -quiet $name]
-    }
-    return $object
-}
 
 proc level {pin} {
     if {[regexp {^(u_part[0-9]+)/} $pin -> partition]} {
