@@ -362,7 +362,7 @@ The SDC files are written from a session that holds the extractions of all three
 
 The chip times each block with ``scc_top_<corner>.lib``, from the block's clock pins as described under `Clocks`_. For a flat run, ``scc_top.v`` and ``scc_partition.v`` are linked together, ``scc_top_<corner>.spef`` is read for the block and ``scc_partition_<corner>.spef`` once for each partition with ``-path u_part0`` to ``-path u_part7``. The partition's views are needed for the block's own sessions and for that flat run, and not for the chip's placement.
 
-The views of Release 1.2 carry that run's open items. Hold at the fast corner misses by 19.9 ps on 31 QDR read data inputs (see `Port timing budgets`_), and flat timing of the top with its eight routed partitions gives −21.4 ps in the functional mode and −12.0 ps in the shift mode at the fast corner. The ``core_clk`` port skew is 135.8 ps at the slow corner against 55.6 ps (see `Clocks`_). Routing, the trace of the GDS and the DRC deck (on 250 of the die's 1,250 windows) find nothing, and clock slew passes at every corner.
+The views of Release 1.2 carry that run's open items. Hold at the fast corner misses by 19.9 ps on 31 QDR read data inputs (see `Port timing budgets`_), and the project's flat-timing measurement gave −21.4 ps in the functional mode and −12.0 ps in the shift mode at the fast corner. Those two figures were not flat: the measurement read the partition's Liberty views, so every partition linked as one cell and its SPEF went unread. Since release 1.5 it links the netlists and stops on a driver without parasitics; on release 1.5's views, flat timing misses hold at the fast corner by 6.9 ps on ``u_part7/u_init/init_done`` to ``u_writeback/part_ready[7]`` in both modes. The ``core_clk`` port skew is 135.8 ps at the slow corner against 55.6 ps (see `Clocks`_). Routing, the trace of the GDS and the DRC deck (on 250 of the die's 1,250 windows) find nothing, and clock slew passes at every corner.
 
 Estimates
 ---------

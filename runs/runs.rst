@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.5 <2026-12-22-release-1.5.rst>`_
+     - top
+     - make signoff from a clean clone, SIGNOFF PASS (first at the top); own measurements fail on RC correlation, stage margin (21.2 ps) and flat hold at FF
+     - +5.2 ps after the threshold ECO (−14.8 ps before it, flow report)
+     - 0
+     - +10.4 ps at FF against the partition views; −6.9 ps at FF in flat timing (fails)
+     - 0
+     - 0 (detailed route, 8 passes, 1 h 45 min on 12 threads)
+     - 121,211 um2 die
+   * - `release 1.5 <2026-12-22-release-1.5.rst>`_
+     - partition
+     - make signoff from a clean clone, SIGNOFF PASS (repeats release 1.4)
+     - +138.4 ps
+     - 0
+     - +17.5 ps
+     - 0
+     - 0
+     - 7,926 um2 die
    * - `release 1.4 <2026-12-22-release-1.4.rst>`_
      - top
      - make signoff from a clean clone, SIGNOFF FAIL only on the pending rows of slack and clocks, which found nothing (both pass without them, --only)

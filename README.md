@@ -2,31 +2,31 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-22-release-1.4-top-small.png)
+![scc_top routed](runs/2026-12-22-release-1.5-top-small.png)
 
-The routed top of release 1.4: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
+The routed top of release 1.5: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.4, made from commit `1ab9379`. The design is not signed off.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.4.rst)) ends in SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose only failed checks, slack and clocks, fail because their pending rows found nothing to cover: every timing and clock item passes, `core_clk` port skew among them (23.5 ps at SS against 55.6 ps; 135.8 ps in release 1.2), and detailed routing, LVS, DRC, IR drop, electrical, the proofs, the bench, coverage, mutants and gate-level simulation pass. Those rows are removed since, and the two groups passed without them (`signoff run ... --only slack,clocks` on the same build); a clean `make signoff` of the commit without the rows has not been run. The project's own measurements miss the RC correlation at both levels and the top's stage margin (21.2 ps against 20). The table below still gives release 1.2's figures where no later run is named. Release 1.3 was cut off during the top's sign-off ([run record](runs/2026-12-22-release-1.3.rst)).
+**Release 1.5, made from commit `77c2657`. Both levels are signed off (SIGNOFF PASS); the project's own measurements still miss three targets.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +7.3 ps after the threshold ECO (+4.2 ps before it, flow report) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| hold at SS and FF | ≥ 0 | partition +17.5 ps; top −19.9 ps at FF on 31 QDR input endpoints (fails, their capture clock is up to 135 ps late); flat timing −21.4 ps functional and −12.0 ps shift at FF (fails) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.4% after the threshold ECO (`make measure-vt`) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [partition sign-off](runs/2026-12-20-scc_partition-signoff-pass.rst) (releases 1.0, 1.1 and 1.2 rebuilt the same placement) |
-| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [both levels placed](runs/2026-12-20-trial-netlist-place.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% VDD (11.8 mV), 1.50% VSS (10.5 mV) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 3.53% mean, 12.14% largest (fails) | [release 1.2](runs/2026-12-22-release-1.2.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +27.2 ps, extracted +7.3 ps after the threshold ECO (passes, 19.8 ps) | [release 1.2](runs/2026-12-22-release-1.2.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | `signoff run ... --only coverage` (passes in release 1.2 at both levels) |
-| power | recorded | partition 18.0 mW, top 153.7 mW with its eight partitions | [release 1.2](runs/2026-12-22-release-1.2.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in both modes on one path from `u_part7` (fails), +31.5 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group) |
+| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -104,7 +104,7 @@ The chain lengths are those of the frozen RTL's placed databases. `make scan-shi
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (4 h 35 min for release 1.2, 5 h 26 min for release 1.1 on a slower build machine, outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (5 h 18 min for release 1.5, 2 h 26 min for release 1.4 on a faster build machine, 4 h 35 min for release 1.2; outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
@@ -135,9 +135,12 @@ Closed in release 1.2: the partition is signed off; at the top, setup, slew, cap
 
 Closed in release 1.4: `core_clk` port skew at the top (23.5 ps at SS against 55.6 ps, after six recorded attempts the clock-tree hook's strip feeds), hold at FF (+10.4 ps), and slew; sign-off's slack and clocks pass once their pending rows are removed.
 
+Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both levels.
+
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top's stage margin: +26.4 ps at global route, +5.2 ps extracted after the threshold ECO in release 1.4, 21.2 ps against 20 (22.8 ps in release 1.3, 19.8 ps in release 1.2); the worst final endpoint is `u_writeback/cmd_valid[0]`, whose path has not been read.
+- The top's stage margin: +26.4 ps at global route, +5.2 ps extracted after the threshold ECO in releases 1.4 and 1.5, 21.2 ps against 20 (22.8 ps in release 1.3, 19.8 ps in release 1.2). The worst final endpoint, `u_writeback/cmd_valid[0]`, loses 49.5 ps on its data path from global route to extraction, on wire buffers across the spine, because the layer table is fitted on the partition while the top's M4 and M6 wires extract 12% and 29% higher ([release 1.5](runs/2026-12-22-release-1.5.rst)). A table fitted to the top has been measured on one database only.
+- Flat timing of both levels: hold at FF misses by 6.9 ps on `u_part7/u_init/init_done` to `u_writeback/part_ready[7]`, whose arc in the fast partition view is about 24 ps longer than the flat path. Until release 1.5 the flat-timing measurement read the partition views in place of the netlists, so the flat figures of earlier records are timing against the views.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
