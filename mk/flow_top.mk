@@ -27,7 +27,7 @@ VIEW_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory 
 partition-abstract: kit
 	mkdir -p $(VIEW_DIR)/logs
 	@$(STAMP) check $(VIEW_DIR)/scc_partition_typical.lib $(VIEW_RESULTS)/$(PARTITION_STAGE).odb $(VIEW_SPEF) $(PARTITION_SDC) \
-		flow/scc_top/partition_view.tcl $(PARTITION_SETUP) || { \
+		flow/scc_top/partition_view.tcl flow/common/hold_view.tcl $(PARTITION_SETUP) || { \
 		grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(VIEW_DIR)/scc_partition_view.sdc && \
 		for corner in slow fast typical; do \
 			$(VIEW_FLOW) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LOG_DIR=$(VIEW_DIR)/logs RUN_LOG_NAME_STEM=view_$$corner \
@@ -38,7 +38,7 @@ partition-abstract: kit
 
 # top
 # every stage reads the partition's outline and timing views
-TOP_SETUP = flow/scc_top/config.mk flow/common/common.mk $(KIT_FILES) \
+TOP_SETUP = flow/scc_top/config.mk flow/common/common.mk $(KIT_FILES) flow/kit/rc_top.tcl \
 	$(VIEW_DIR)/scc_partition.lef $(VIEW_DIR)/scc_partition_slow.lib $(VIEW_DIR)/scc_partition_fast.lib
 
 top: top-place

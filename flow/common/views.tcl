@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(REPO_ROOT)/flow/common/hold_view.tcl
 
 set corner $::env(CORNERS)
 set level $::env(DESIGN_NAME)
@@ -29,7 +30,7 @@ foreach clock [all_clocks] {
 }
 close $stream
 
-write_timing_model -scene $corner -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+write_view $corner ${level}_$corner $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(REPO_ROOT)/flow/common/hold_view.tcl
 
 set corner $::env(CORNERS)
 set out_dir $::env(VIEW_DIR)
@@ -32,7 +33,7 @@ if {[env_var_exists_and_non_empty VIEW_SPEF]} {
   close $stream
   puts "partition view: mean register clock latency $latency ps at $corner"
 }
-write_timing_model -scene $corner -library_name scc_partition_$corner $out_dir/scc_partition_$corner.lib
+write_view $corner scc_partition_$corner $out_dir/scc_partition_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/scc_partition.lef
 }
