@@ -90,6 +90,17 @@ rc-fit:
 		openroad -no_init -no_splash -threads 1 -exit flow/kit/rc_fit.tcl > $(RC_FIT_LOG) 2>&1; status=$$?; \
 	grep -v '^\[INFO' $(RC_FIT_LOG); exit $$status
 
+# the top's own table, fitted on the top's final database: the top's routed wire extracts 12% and
+# 29% above the partition's table on M4 and M6, which cost the stage margin of releases 1.4 and 1.5
+RC_FIT_TOP_ODB ?= build/scc_top/results/asap7/scc_top/eco_vt/6_final.odb
+RC_FIT_TOP_LOG ?= build/kit/rc_fit_top.log
+.PHONY: rc-fit-top
+rc-fit-top:
+	@mkdir -p $(dir $(RC_FIT_TOP_LOG))
+	@RC_FIT_ODB=$(RC_FIT_TOP_ODB) RC_FIT_TABLE=flow/kit/rc.tcl RC_FIT_OUTPUT=flow/kit/rc_top.tcl TMPDIR=/tmp \
+		taskset -c $(CPU_LIST) openroad -no_init -no_splash -threads 1 -exit flow/kit/rc_fit.tcl > $(RC_FIT_TOP_LOG) 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(RC_FIT_TOP_LOG); exit $$status
+
 # ECO on the routed partition: slew, capacitance and fanout repaired against its extraction,
 # written as the fill stage of the flow variant eco, whose final report and GDS follow
 PARTITION_ECO = $(PARTITION_WORK)/results/asap7/scc_partition/eco

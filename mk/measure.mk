@@ -13,7 +13,7 @@ MEASURE_FINAL_RESULTS ?= $(if $(filter scc_partition,$(MEASURE_LEVEL)),build/scc
 MEASURE_FINAL_ODB ?= $(MEASURE_FINAL_RESULTS)/6_final.odb
 MEASURE_SPEF ?= $(MEASURE_FINAL_RESULTS)/6_final.spef
 MEASURE_SDC ?= constraints/$(MEASURE_LEVEL)_func.sdc
-MEASURE_RC ?= flow/kit/rc.tcl
+MEASURE_RC ?= $(if $(filter scc_top,$(MEASURE_LEVEL)),flow/kit/rc_top.tcl,flow/kit/rc.tcl)
 
 # the top reads each partition as its timing view
 MEASURE_VIEWS ?= build/scc_partition_views

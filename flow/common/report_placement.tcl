@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 read_sdc $::env(FLOW_SDC)
-source $::env(KIT_DIR)/rc.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 puts "report: $::env(REPORT_ODB)"

@@ -1,6 +1,10 @@
 export DESIGN_NAME = scc_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
+# placement and global-route estimates take the top's own layer table (make rc-fit-top), fitted on
+# the top's routed wire, which extracts 12% and 29% above the partition's table on M4 and M6
+export LAYER_PARASITICS_FILE = $(KIT_DIR)/rc_top.tcl
+
 # partitions
 # the eight copies link to the hardened view, so the partition's own module is left out of the
 # sources (its generate loops leak parameters onto a black box in the front end), and the
