@@ -42,6 +42,9 @@ The top links to the hardened partition, which is therefore built, routed and ab
    * - ``make rc-fit``
      - refit of the layer RC table from a routed partition (by hand, not part of ``kit``)
      - ``flow/kit/rc.tcl``
+   * - ``make rc-fit-top``
+     - refit of the top's layer RC table from the routed top (by hand, not part of ``kit``)
+     - ``flow/kit/rc_top.tcl``
 
 The partition runs on CPUs 0 to 5 with six threads (``CPU_LIST``, ``NUM_CORES``), and the top and the partition views on CPUs 6 to 9 with four (``TOP_CPU_LIST``, ``TOP_NUM_CORES``). The measurements run single-threaded on CPUs 13 and 14. ``make signoff`` (``mk/signoff_all.sh``) pins the partition at six threads on CPUs 0 to 5 and the top at twelve on CPUs 0 to 11, since a run repeats exactly only at the same thread count. Beside the flow it runs the simulations that read the RTL, the partition's sign-off and measurements, and, once the top is placed, the scan shift. The top's sign-off, the views and the top's measurements then run side by side.
 
@@ -62,8 +65,8 @@ The kit setup removes cells and tightens margins relative to the installed kit. 
      - ``dont_use.txt``, ``clock_cells.txt``
      - 15 cells more out of use than the platform's patterns, clock tree on four LVT buffers
    * - ``flow/kit/rc_fit.tcl``
-     - ``rc.tcl``
-     - replaces the platform's ``setRC.tcl`` for the placement and global-route estimates
+     - ``rc.tcl``, ``rc_top.tcl``
+     - replaces the platform's ``setRC.tcl`` for the placement and global-route estimates, one table a level
    * - ``flow/kit/margins.tcl``
      - (sourced by the hooks)
      - setup and hold margins for repair, where ORFS uses 0
@@ -100,7 +103,7 @@ The clock cell list holds the LVT buffers and inverters of whole drive: 12 ``BUF
 Layer RC table
 ~~~~~~~~~~~~~~
 
-The placement and global-route estimates of both levels read ``flow/kit/rc.tcl`` (``LAYER_PARASITICS_FILE``), and so do the report and measurement scripts. ``rc_fit.tcl`` reads a routed database, extracts it with OpenRCX as the final report does (``rcx_patterns.rules``, one resistor per shape), and sums resistance, ground and coupling capacitance and length by layer over the routed signal and clock segments. A layer with at least 100 um of routed wire gets the length-weighted mean, and any other layer keeps its line. The vias keep their values, because extraction takes its via resistance from the same table, and the script warns when an extracted via differs by more than 1%. ``set_wire_rc`` has no vias, so each net type's via resistance is charged to its wire. M8 and M9 carry the extraction rules' sheet resistance, without which the drop analysis stops (PSM-0021).
+The placement and global-route estimates of the partition read ``flow/kit/rc.tcl`` (``LAYER_PARASITICS_FILE``), fitted on the routed partition, and those of the top read ``flow/kit/rc_top.tcl``, fitted on the routed top (``make rc-fit-top``, first from release 1.5's database); each level's report and measurement scripts read the level's table. The top got its own table because its routed wire extracts 12% above the partition's table on M4 and 29% above it on M6, where the spine's long wires run (see the stage-margin paragraph below). ``rc_fit.tcl`` reads a routed database, extracts it with OpenRCX as the final report does (``rcx_patterns.rules``, one resistor per shape), and sums resistance, ground and coupling capacitance and length by layer over the routed signal and clock segments. A layer with at least 100 um of routed wire gets the length-weighted mean, and any other layer keeps its line. The vias keep their values, because extraction takes its via resistance from the same table, and the script warns when an extracted via differs by more than 1%. ``set_wire_rc`` has no vias, so each net type's via resistance is charged to its wire. M8 and M9 carry the extraction rules' sheet resistance, without which the drop analysis stops (PSM-0021).
 
 The table was fitted to one routed partition. Its header names ``scc_partition 6_final.odb`` with 112,766 um of routed signal and clock wire on M2 to M6. The fit entered the flow while the partition of the run "Partition signed off at OPEN" was in detailed routing, and that run's clock tree and global route used the earlier table. The signed-off partition ("Partition signed off") and the routed top were built with this table from the start. M1 and M7 keep the kit's values, and M7 has not been fitted, although the top routes on it.
 

@@ -332,6 +332,8 @@ Views
 
 Each corner is written in a separate OpenROAD session, because with several corners loaded each timing model gets the slow corner's clock-to-output. The session reads the level's constraints without ``set_driving_cell``, which ``write_timing_model`` would count into every arc, extracts the database, propagates the clocks with their source latency at 0, and writes the SPEF, the mean latencies and the timing model. The slow session also writes the LEF. The top's sessions read the partition through the partition views written in the same run, so both levels rest on one partition database.
 
+The fast view is the hold view. ``write_timing_model`` builds each register-to-output arc from the late arrival at the output, that is the longest path from any register with the late derate, and a hold check needs the shortest path with the early derate. Liberty has one table per arc, so the fast session finds the late and the early arrival at every output for each clock edge and output edge before it writes the model, and lowers the arc's ``cell_rise`` and ``cell_fall`` tables by their difference. At the load of the level's constraints the fast arc then gives the early arrival; its change with load and its transition tables stay as written. On release 1.5's databases the difference was 22.3 to 32.2 ps on the partition's outputs and 30.5 to 67.5 ps on the top's. The input setup and hold constraints are left as written, since their hold values already take the late clock and the early data. The slow and typical views are unchanged. Every view carries the constraints' derates in its arcs, and the integrating level's own derate comes on top; that is pessimistic by one derate for setup in the slow view and for hold in the fast view.
+
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``), so the three SPEF files carry the same extraction under their corner's name and differ only in their header. They match the flow's own ``6_final.spef`` line for line.
 
 The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read on the level's final database with its SPEF, and at the top with the partition views, they give the partition's sign-off figures again. At the top, setup agrees with sign-off and hold differs by a few picoseconds.
