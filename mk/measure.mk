@@ -39,6 +39,9 @@ FLAT_TOP_SPEF ?= build/scc_top/results/asap7/scc_top/eco_vt/6_final.spef
 FLAT_PARTITION_NETLIST ?= build/scc_partition/results/asap7/scc_partition/eco/6_final.v
 FLAT_PARTITION_SPEF ?= build/scc_partition/results/asap7/scc_partition/eco/6_final.spef
 FLAT_OUT ?= build/measure/flat
+# the top's and the partition's extraction joined into one file at the partition pins
+FLAT_SPEF_ARGS ?=
+FLAT_SPEF_MAKE = python3 flow/measure/flat_spef.py $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_OUT)/flat.spef $(FLAT_SPEF_ARGS)
 
 MEASURE_TCL = TMPDIR=/tmp taskset -c $(MEASURE_CPU_LIST) openroad -no_init -no_splash -threads 1 -exit
 MEASURE_STA = TMPDIR=/tmp taskset -c $(MEASURE_CPU_LIST) sta -no_init -no_splash -threads 1 -exit
@@ -105,11 +108,11 @@ measure-stage-margin:
 		--judged $(STAGE_JUDGED) --limit $(STAGE_MARGIN_PS) --level $(MEASURE_LEVEL)
 
 # flat timing across both levels, in each mode, setup and hold at one corner a session
-# FLAT_TOP_SPEF = none times the top without parasitics, which never passes
 measure-flat:
 	@mkdir -p $(FLAT_OUT)
-	@run() { MEASURE_CORNER=$$2 MEASURE_SDC=constraints/scc_top_$$1.sdc FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	@$(FLAT_SPEF_MAKE)
+	@run() { MEASURE_CORNER=$$2 MEASURE_SDC=constraints/scc_top_$$1.sdc FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_SPEF=$(FLAT_OUT)/flat.spef \
 		$(MEASURE_STA) flow/measure/flat_timing.tcl > $(FLAT_OUT)/flat_$$1_$$2.log 2>&1; }; \
 	status=0; \
 	run func slow & run func fast & for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -164,21 +167,24 @@ measure-stage-margin-damaged:
 	$(call expect_failure,measure-stage-margin MEASURE_SPEF=$(DAMAGED_OUT)/spef_high.spef MEASURE_OUT=$(DAMAGED_OUT)/stage_margin,stage_margin,^stage margin: FAIL extracted WNS)
 
 # the functional constraints at a 700 ps core_clk period, at the slow corner only; the partitions linked
-# to their Liberty view in place of their netlist; the partition SPEF without its clock nets
+# to their Liberty view in place of their netlist; the partition SPEF without its clock nets; the
+# extraction in two pieces at each partition pin, as read_spef -path reads it
 measure-flat-damaged:
 	@mkdir -p $(DAMAGED_OUT)
 	printf 'set core_period 700\nset mgmt_period 4000\nset scan_enable 0\nsource %s\n' $(CURDIR)/constraints/scc_top.sdc > $(DAMAGED_OUT)/scc_top_fast_clock.sdc
 	$(call expect_failure,measure-flat-one FLAT_MODE_SDC=$(DAMAGED_OUT)/scc_top_fast_clock.sdc FLAT_OUT=$(DAMAGED_OUT)/flat,flat,^flat timing: FAIL negative slack)
 	$(call expect_failure,measure-flat-one FLAT_EXTRA_LIBERTY=$(CURDIR)/$(MEASURE_VIEWS)/scc_partition_slow.lib FLAT_OUT=$(DAMAGED_OUT)/flat_view,flat_view,^flat timing: FAIL u_part[0-7] is linked to a Liberty cell)
 	python3 flow/measure/damage.py spef $(FLAT_PARTITION_SPEF) $(DAMAGED_OUT)/partition_no_clock_nets.spef
-	$(call expect_failure,measure-flat-one FLAT_PARTITION_SPEF=$(DAMAGED_OUT)/partition_no_clock_nets.spef FLAT_OUT=$(DAMAGED_OUT)/flat_spef,flat_spef,^flat timing: FAIL [0-9]+ drivers with loads have no parasitics)
+	$(call expect_failure,measure-flat-one FLAT_PARTITION_SPEF=$(DAMAGED_OUT)/partition_no_clock_nets.spef FLAT_OUT=$(DAMAGED_OUT)/flat_spef,flat_spef,^flat timing: FAIL [0-9]+ drivers with loads have no or partial parasitics)
+	$(call expect_failure,measure-flat-one FLAT_SPEF_ARGS=--pieces FLAT_OUT=$(DAMAGED_OUT)/flat_pieces,flat_pieces,^flat timing: FAIL [0-9]+ drivers with loads have no or partial parasitics)
 
 FLAT_MODE_SDC ?= constraints/scc_top_func.sdc
 .PHONY: measure-flat-one
 measure-flat-one:
 	@mkdir -p $(FLAT_OUT)
-	@MEASURE_CORNER=slow MEASURE_SDC=$(FLAT_MODE_SDC) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	@$(FLAT_SPEF_MAKE)
+	@MEASURE_CORNER=slow MEASURE_SDC=$(FLAT_MODE_SDC) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_SPEF=$(FLAT_OUT)/flat.spef \
 		$(MEASURE_STA) flow/measure/flat_timing.tcl > $(FLAT_OUT)/flat_one.log 2>&1; status=$$?; \
 	$(MEASURE_SHOW) $(FLAT_OUT)/flat_one.log; exit $$status
 

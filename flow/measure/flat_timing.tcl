@@ -1,15 +1,18 @@
-# usage: MEASURE_CORNER=slow|fast MEASURE_SDC=scc_top_func.sdc FLAT_TOP_NETLIST=top.v FLAT_TOP_SPEF=top.spef
-# FLAT_PARTITION_NETLIST=partition.v FLAT_PARTITION_SPEF=partition.spef sta -exit flat_timing.tcl
+# usage: MEASURE_CORNER=slow|fast MEASURE_SDC=scc_top_func.sdc FLAT_TOP_NETLIST=top.v
+# FLAT_PARTITION_NETLIST=partition.v FLAT_SPEF=flat.spef sta -exit flat_timing.tcl
 # times the top with every partition as its routed netlist and extracted parasitics, so paths across the
 # partition pins are timed on both sides by the same clock tree
+# FLAT_SPEF is the top's and the partitions' extraction in one file (flow/measure/flat_spef.py): read
+# apart, with read_spef -path for each partition, a net across a partition pin is annotated in two
+# pieces and timed with its pin loads only, without the wire on either side
 source [file join [file dirname [info script]] liberty.tcl]
 set corner $::env(MEASURE_CORNER)
-foreach variable {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF MEASURE_SDC} {
+foreach variable {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST MEASURE_SDC} {
     require_file $::env($variable) $variable
 }
-set top_spef $::env(FLAT_TOP_SPEF)
+set top_spef $::env(FLAT_SPEF)
 if {$top_spef ne "none"} {
-    require_file $top_spef FLAT_TOP_SPEF
+    require_file $top_spef FLAT_SPEF
 }
 suppress_msg 1212
 
@@ -45,9 +48,6 @@ foreach partition $partitions {
         exit 1
     }
 }
-foreach partition $partitions {
-    read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
-}
 if {$top_spef ne "none"} {
     read_spef $top_spef
 }
@@ -61,7 +61,6 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 }
 set unannotated {}
 set unloaded 0
-set partial 0
 set listed_partial 0
 set section ""
 foreach line [split $annotation "\n"] {
@@ -89,36 +88,16 @@ foreach line [split $annotation "\n"] {
         incr unloaded
         continue
     }
-    # a net across a partition pin is annotated in two pieces, the top's SPEF to the pin and the
-    # partition's beyond it, which the report counts as partially unannotated
-    # (the report names the driver or a load at the top, whose net meets a partition pin, or the first
-    # pin inside the partition, whose net there carries the name of the partition port that it meets)
-    if {$section eq "partially unannotated"} {
-        if {[regexp {^(u_part[0-9]+)/} $name -> partition]} {
-            set port_name [lindex [split [get_full_name $net] /] end]
-            set across [expr {[get_pins -quiet $partition/$port_name] ne ""}]
-        } else {
-            set levels [lsort -unique [lmap other [get_pins -quiet -of_objects $net] {
-                expr {[regexp {^(u_part[0-9]+)/} [get_full_name $other] -> partition] ? $partition : "top"}
-            }]]
-            set across [expr {[lsearch -not $levels top] >= 0}]
-        }
-        if {$across} {
-            incr partial
-            continue
-        }
-    }
     lappend unannotated "$section $name"
 }
 regexp {Found (\d+) partially unannotated drivers} $annotation -> listed_partial
 puts "  parasitic annotation: $listed unannotated and $listed_partial partially unannotated drivers listed;\
-    $unloaded drive no load, $partial are nets annotated in pieces across a partition pin,\
-    [llength $unannotated] have loads and no parasitics"
+    $unloaded drive no load, [llength $unannotated] have loads and no or partial parasitics"
 if {[llength $unannotated] && $top_spef ne "none"} {
     foreach driver [lrange $unannotated 0 9] {
         puts "    $driver"
     }
-    puts "flat timing: FAIL [llength $unannotated] drivers with loads have no parasitics"
+    puts "flat timing: FAIL [llength $unannotated] drivers with loads have no or partial parasitics"
     exit 1
 }
 
@@ -147,7 +126,7 @@ proc level {pin} {
 
 set mode [file rootname [file tail $::env(MEASURE_SDC)]]
 puts "flat timing of scc_top and [llength $partitions] partitions, $mode at the $corner corner, ps"
-puts "  top parasitics: [expr {$top_spef eq "none" ? "none" : [file tail $top_spef]}], partition parasitics: [file tail $::env(FLAT_PARTITION_SPEF)]"
+puts "  parasitics: [expr {$top_spef eq "none" ? "none" : [file tail $top_spef]}]"
 if {[info exists scan_note]} {
     puts $scan_note
 }
