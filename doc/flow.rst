@@ -602,8 +602,14 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +26.4 ps
      - +5.2 ps after the threshold ECO (−14.8 ps routed, in the flow's report with the flow constraints)
      - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on each run's databases; the two runs repeat every figure
+   * - top, "Top with the hold view and its own layer table"
+     - +31.7 ps
+     - −5.4 ps
+     - +10.8 ps
+     - +9.8 ps after the threshold ECO (−2.6 ps routed, in the flow's report with the flow constraints)
+     - ``make measure-stage-margin MEASURE_LEVEL=scc_top`` on the run's databases, estimates with ``rc_top.tcl``
 
-Thirteen partition runs and five top runs reached GDS from synthesis. Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. Six partition runs and five top runs have a figure at all three stages, so the table covers at least three full runs at each level. Five of the partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). Release 1.2 has the same placement and a clock tree with the LVT swap. The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
+Thirteen partition runs and six top runs reached GDS from synthesis. Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. Six partition runs and six top runs have a figure at all three stages, so the table covers at least three full runs at each level. Five of the partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). Release 1.2 has the same placement and a clock tree with the LVT swap. The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
 
 .. list-table:: Stage WNS less extracted WNS, against the margin set
    :header-rows: 1
@@ -672,12 +678,16 @@ Thirteen partition runs and five top runs reached GDS from synthesis. Runs A and
      - +31.7 ps
      - −47.7 ps
      - +21.2 ps (fail)
+   * - top, "Top with the hold view and its own layer table" (``rc_top.tcl``)
+     - +21.9 ps
+     - −15.2 ps
+     - +1.0 ps (pass)
    * - margin in ``margins.tcl``
      - 40 ps
      - 25 ps
      - 20 ps
 
-The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one and after it (releases 1.0, 1.1 and 1.2 and the partition's repeats), the WNS lost from global route to extraction is at most 19.8 ps (the top of release 1.2), under the 20 ps global-route margin. Up to release 1.1 the extracted WNS of either level lay within 4 ps of the clock-tree estimate; in release 1.2 the top's clock-tree estimate read 38.1 ps under the extracted WNS, and repair after global route made it up. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were. Release 1.3, cut off before its top was signed off, is the first run of version one over the global-route margin: its top lost 22.8 ps from global route to extraction after the threshold ECO, and 49.1 ps before it (+26.0 ps to −23.1 ps in the flow's report). Its clock tree had the strip feeds, whose columns read up to 15 ps later at the global-route estimate than extracted (five of seven columns by 7 to 15 ps) (see the run record), so the capture clocks of strip registers come earlier than global route assumed; whether that explains the worst final endpoint (``u_writeback/cmd_valid[0]``) was not read before the run's databases were lost. The margin stays at 20 ps until a run whose databases are kept shows the path. Releases 1.4 and 1.5 repeat each other (21.2 ps), and release 1.5's databases showed the path (see that run record, section "Stage margin: the path read"): from global route to extraction both clocks of ``cand_set[1]`` to ``cmd_valid[0]`` arrive about 53 ps earlier, which cancels, while the data path gets 49.5 ps slower on the two chains of wire buffers that carry it across the spine three times. The table in ``rc.tcl`` is fitted on the partition; the top's routed wire extracts 12% higher on M4 and 29% higher on M6, where the spine's long wires run. The global-route margin cannot close that gap, which lies between the estimate and extraction; a table fitted to the top's own wire read +16.3 ps at global route on release 1.5's database, 11.1 ps over the extracted WNS, but has not been run in the flow.
+The setup margins are the values of the first flow commit, and the table of version one now bears them out. In the runs made with version one and after it (releases 1.0, 1.1 and 1.2 and the partition's repeats), the WNS lost from global route to extraction is at most 19.8 ps (the top of release 1.2), under the 20 ps global-route margin. Up to release 1.1 the extracted WNS of either level lay within 4 ps of the clock-tree estimate; in release 1.2 the top's clock-tree estimate read 38.1 ps under the extracted WNS, and repair after global route made it up. Only the placement margin is smaller than a gap in the table: the partition loses 52.3 ps from placement to extraction, but its placement WNS is +188.1 ps and repair after placement has nothing to do, while the top loses 29.8 ps, under the 40 ps margin. The margins were therefore left as they were. Release 1.3, cut off before its top was signed off, is the first run of version one over the global-route margin: its top lost 22.8 ps from global route to extraction after the threshold ECO, and 49.1 ps before it (+26.0 ps to −23.1 ps in the flow's report). Its clock tree had the strip feeds, whose columns read up to 15 ps later at the global-route estimate than extracted (five of seven columns by 7 to 15 ps) (see the run record), so the capture clocks of strip registers come earlier than global route assumed; whether that explains the worst final endpoint (``u_writeback/cmd_valid[0]``) was not read before the run's databases were lost. The margin stays at 20 ps until a run whose databases are kept shows the path. Releases 1.4 and 1.5 repeat each other (21.2 ps), and release 1.5's databases showed the path (see that run record, section "Stage margin: the path read"): from global route to extraction both clocks of ``cand_set[1]`` to ``cmd_valid[0]`` arrive about 53 ps earlier, which cancels, while the data path gets 49.5 ps slower on the two chains of wire buffers that carry it across the spine three times. The table in ``rc.tcl`` is fitted on the partition; the top's routed wire extracts 12% higher on M4 and 29% higher on M6, where the spine's long wires run. The global-route margin cannot close that gap, which lies between the estimate and extraction; a table fitted to the top's own wire read +16.3 ps at global route on release 1.5's database, 11.1 ps over the extracted WNS. The top now reads that table (``rc_top.tcl``), and its first run with it (run record "Top with the hold view and its own layer table") reads +10.8 ps at global route and +9.8 ps extracted, 1.0 ps apart. The margin stays at 20 ps.
 
 The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 

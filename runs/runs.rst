@@ -15,6 +15,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `top with the hold view and its own layer table <2026-12-23-scc_top-hold-view.rst>`_
+     - top
+     - rebuild from synthesis on release 1.5's partition through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on port skew (63.3 ps, one register) and levels (no partition run in the build); stage margin passes (1.0 ps); flat setup at SS −11.4 ps
+     - +9.8 ps after the threshold ECO (−2.6 ps before it, flow report)
+     - 0
+     - +3.5 ps at FF against the views and in flat timing on the flat SPEF
+     - 0
+     - 0 (detailed route, 8 passes, 1 h 44 min on 12 threads)
+     - 121,211 um2 die
    * - `release 1.5 <2026-12-22-release-1.5.rst>`_
      - top
      - make signoff from a clean clone, SIGNOFF PASS (first at the top); own measurements fail on RC correlation, stage margin (21.2 ps) and flat hold at FF
