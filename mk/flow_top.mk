@@ -20,6 +20,9 @@ PARTITION_STAGE ?= 6_final
 VIEW_RESULTS = $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_WORK)/results/asap7/scc_partition/eco,$(PARTITION_RESULTS))
 VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(VIEW_RESULTS)/6_final.spef)
 PARTITION_SDC ?= $(CURDIR)/constraints/scc_partition.sdc
+# each data input of the partition is held to this transition in its views, and its setup
+# constraints are taken at it (flow/common/hold_view.tcl, view_input_limit)
+PARTITION_INPUT_TRANSITION_PS ?= 80
 VIEW_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	DESIGN_CONFIG=$(CURDIR)/flow/scc_partition/config.mk WORK_HOME=$(PARTITION_WORK)
@@ -27,10 +30,11 @@ VIEW_FLOW = TMPDIR=/tmp taskset -c $(TOP_CPU_LIST) $(MAKE) --no-print-directory 
 partition-abstract: kit
 	mkdir -p $(VIEW_DIR)/logs
 	@$(STAMP) check $(VIEW_DIR)/scc_partition_typical.lib $(VIEW_RESULTS)/$(PARTITION_STAGE).odb $(VIEW_SPEF) $(PARTITION_SDC) \
-		flow/scc_top/partition_view.tcl flow/common/hold_view.tcl $(PARTITION_SETUP) || { \
+		flow/scc_top/partition_view.tcl flow/common/hold_view.tcl PARTITION_INPUT_TRANSITION_PS=$(PARTITION_INPUT_TRANSITION_PS) $(PARTITION_SETUP) || { \
 		grep -v '^ *set_driving_cell' $(PARTITION_SDC) > $(VIEW_DIR)/scc_partition_view.sdc && \
 		for corner in slow fast typical; do \
 			$(VIEW_FLOW) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LOG_DIR=$(VIEW_DIR)/logs RUN_LOG_NAME_STEM=view_$$corner \
+				VIEW_INPUT_TRANSITION_PS=$(PARTITION_INPUT_TRANSITION_PS) \
 				VIEW_ODB=$(VIEW_RESULTS)/$(PARTITION_STAGE).odb VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_DIR)/scc_partition_view.sdc \
 				VIEW_DIR=$(VIEW_DIR) RUN_SCRIPT=$(CURDIR)/flow/scc_top/partition_view.tcl || exit 1; \
 		done && \
@@ -73,7 +77,7 @@ top-place: kit
 # clock tree, routing and the final database
 top-cts: kit
 	@$(STAMP) check $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/scc_top/post_cts.tcl flow/scc_top/strip_feed.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl $(VIEW_DIR)/scc_partition_slow.latency $(TOP_SETUP) || { \
+		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/scc_top/post_cts.tcl flow/scc_top/strip_feed.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl flow/common/late_port_registers.tcl $(VIEW_DIR)/scc_partition_slow.latency $(TOP_SETUP) || { \
 		$(TOP_FLOW) do-cts && \
 		$(STAMP) save $(TOP_RESULTS)/4_cts.odb; }
 

@@ -14,7 +14,8 @@ VIEWS_RESULTS_scc_partition = $(PARTITION_WORK)/results/asap7/scc_partition/eco
 VIEWS_RESULTS_scc_top = $(VIEWS_TOP_WORK)/results/asap7/scc_top/eco_vt
 
 # the top reads the partition through the views written here, so both levels come from one partition
-VIEWS_ARGS_scc_partition = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+VIEWS_ARGS_scc_partition = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	VIEW_INPUT_TRANSITION_PS=$(PARTITION_INPUT_TRANSITION_PS)
 VIEWS_ARGS_scc_top = PARTITION_VIEWS=$(VIEWS_DIR)/scc_partition \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(VIEWS_DIR)/scc_partition/scc_partition_typical.lib'
 

@@ -14,8 +14,8 @@
 # Timing is brought up to date before the model is written: write_timing_model then keeps the
 # constraints' derates in the arcs (without the update it writes them underated), and the next
 # level's own derate comes on top, which is pessimistic by that derate for setup and for hold.
-# Setup and hold constraints at the inputs stay as written: their hold values already take the
-# late clock and the early data. The slow and typical views are written unchanged.
+# Hold constraints at the inputs stay as written: their values already take the late clock and the
+# early data. Setup constraints and the data inputs' transition limit: see view_input_limit.
 # Stops on an arc with no early or late path, on an early arrival above the late one, and on a
 # table that it cannot read.
 
@@ -26,6 +26,141 @@ proc view_arrival {port clk clk_edge out_edge min_max} {
     return ""
   }
   return [get_property [lindex [get_property [lindex $path_ends 0] points] end] arrival]
+}
+
+# the level's data inputs: every input but the clocks' sources
+proc view_data_inputs {} {
+  set clocks {}
+  foreach clk [all_clocks] {
+    foreach source [get_property $clk sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clocks} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
+
+# input transition limit
+# The views are written from constraints without a driving cell, so every input constraint is taken
+# at an input transition of 0, and Liberty holds it as a scalar. The top of release 1.5 and its
+# rebuild of 2026-12-23 then drove the broadcast command inputs of all eight partitions from one
+# buffer each: 289 of the 408 partition data inputs read over 40 ps of transition at SS and the
+# worst about 1 ns, which no check saw, since the view named no limit, while flat timing read
+# -11.4 ps of setup behind one of them. Each data input therefore carries a max_transition, which
+# the next level repairs to and signs off against, and its setup constraints are taken at that
+# transition, the slowest that the next level may deliver (a slower edge only lengthens the
+# partition's input paths). The hold constraints stay at 0, the fastest edge, so that the view is
+# pessimistic for both checks at any transition within the limit.
+# view_input_limit FILE LIMIT_FILE TRANSITION writes into FILE the setup constraints of LIMIT_FILE,
+# the same model written at TRANSITION, and the max_transition on each data input; it stops on a
+# setup group of one file that the other lacks and on a value that it cannot read.
+proc view_input_limit {file limit_file transition} {
+  set clocks {}
+  foreach clk [all_clocks] {
+    foreach source [get_property $clk sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  foreach name [list $file $limit_file] {
+    set stream [open $name]
+    set text($name) [split [read $stream] \n]
+    close $stream
+  }
+
+  # setup constraint values by pin, related pin, type and edge, from the limit model
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  set number 0
+  foreach line $text($limit_file) {
+    incr number
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set related ""
+      set type ""
+      set edge ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[string match setup_* $type] && $edge ne "" && [regexp {^\s*values\("([^"]*)"\);\s*$} $line -> values]} {
+      set key "$pin,$related,$type,$edge"
+      if {[info exists limit($key)]} {
+        error "input limit: $limit_file line $number: a second $type $edge constraint from $related at $pin"
+      }
+      set limit($key) $values
+      set edge ""
+    }
+  }
+
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  set number 0
+  set replaced 0
+  set raised {}
+  set limited 0
+  foreach line $text($file) {
+    incr number
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set related ""
+      set type ""
+      set edge ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[string match setup_* $type] && $edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);\s*$} $line -> indent values]} {
+      set key "$pin,$related,$type,$edge"
+      if {![info exists limit($key)]} {
+        error "input limit: $file line $number: no $type $edge constraint from $related at $pin in the model at $transition ps"
+      }
+      foreach old [split $values ,] new [split $limit($key) ,] {
+        if {![string is double -strict [string trim $old]] || ![string is double -strict [string trim $new]]} {
+          error "input limit: $file line $number: cannot read '$values' or '$limit($key)'"
+        }
+        lappend raised [expr {[string trim $new] - [string trim $old]}]
+      }
+      set line "${indent}values(\"$limit($key)\");"
+      unset limit($key)
+      incr replaced
+      set edge ""
+    } elseif {$pin ne "" && $pin ni $clocks && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+      lappend out $line
+      set line "${indent}max_transition : [format %.1f $transition];"
+      incr limited
+    }
+    lappend out $line
+  }
+  if {[array size limit]} {
+    error "input limit: [array size limit] setup constraints of the model at $transition ps missing in $file, first [lindex [array names limit] 0]"
+  }
+  if {!$limited} {
+    error "input limit: $file has no data input"
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $out \n]
+  close $stream
+  set sorted [lsort -real $raised]
+  set sum 0.0
+  foreach value $raised {
+    set sum [expr {$sum + $value}]
+  }
+  puts [format "input limit: %d data inputs held to %.1f ps, %d setup constraints taken at it, raised by %.1f ps least, %.1f ps mean, %.1f ps most" \
+    $limited $transition $replaced [lindex $sorted 0] [expr {[llength $raised] ? $sum / [llength $raised] : 0}] [lindex $sorted end]]
 }
 
 proc write_view {corner library_name file} {
@@ -55,6 +190,16 @@ proc write_view {corner library_name file} {
   }
 
   write_timing_model -scene $corner -library_name $library_name $file
+  # the setup constraints again at the inputs' transition limit, written second, since
+  # write_timing_model leaves the port loads changed behind it and the output arcs come from the first
+  if {[info exists ::env(VIEW_INPUT_TRANSITION_PS)]} {
+    set inputs [view_data_inputs]
+    set_input_transition $::env(VIEW_INPUT_TRANSITION_PS) $inputs
+    write_timing_model -scene $corner -library_name $library_name $file.limit
+    set_input_transition 0 $inputs
+    view_input_limit $file $file.limit $::env(VIEW_INPUT_TRANSITION_PS)
+    file delete $file.limit
+  }
   if {$corner ne "fast"} {
     return
   }
