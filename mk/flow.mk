@@ -57,7 +57,7 @@ partition-place: kit
 
 partition-cts: kit
 	@$(STAMP) check $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_RESULTS)/3_place.odb $(PARTITION_RESULTS)/3_place.sdc \
-		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl $(PARTITION_SETUP) || { \
+		flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_tree.tcl flow/common/port_registers.tcl flow/common/late_port_registers.tcl $(PARTITION_SETUP) || { \
 		$(PARTITION_FLOW) do-cts && \
 		$(STAMP) save $(PARTITION_RESULTS)/4_cts.odb; }
 

@@ -1,0 +1,187 @@
+# late port registers
+# pull_late_port_registers BLOCK CLOCK PORT_REGISTERS LIMIT
+# Moves each port register whose clock arrives more than LIMIT ps after the clock's mean at the slow
+# corner onto a nearby leaf of the same clock, and returns the number moved.
+#
+# Delaying the early port registers (the step before this one) cannot help a late one: in the top
+# rebuild of 2026-12-23 the QDR register u_writeback/u_qdr/beat_data[7] hung from a strip leaf
+# 118 um away, behind two wire buffers and a far-leaf buffer, and came 63.3 ps after the mean at SS
+# against the 55.6 ps that sign-off allows. A candidate leaf is a net of the clock's own tree (from
+# its source through buffers and inverters only, so that no register changes its gate), of the same
+# polarity as the register's present net, with fewer than PORT_LEAF_LOADS loads and its registers'
+# mean within LIMIT - 10 ps of the clock's mean. The nearest candidates, by the distance to their
+# nearest register, are tried in turn on the placement estimate, and a move stays only if the
+# register then lies within LIMIT of the mean; otherwise the register goes back to its own net.
+# Clock cells that a move leaves without loads are removed. Registers behind a clock gate are
+# reported and left.
+
+set ::PORT_LEAF_LOADS 30
+set ::PORT_LEAF_TRIES 4
+
+proc ::port_slow_arrival {pin clock} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock slow]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# nets of a clock's tree through buffers and inverters, with their polarity (1 behind an odd number
+# of inverters)
+proc ::clock_tree_polarity {block clock} {
+    set polarity [dict create]
+    set pending {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend pending [list [$bterm getNet] 0]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net odd
+        if {[dict exists $polarity [$net getName]]} continue
+        dict set polarity [$net getName] $odd
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend pending [list [$output getNet] [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $odd : $odd}]]
+        }
+    }
+    return $polarity
+}
+
+# a clock cell left without loads goes, and so does every cell above it that this empties
+proc ::port_remove_unloaded {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $removed
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            return $removed
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $removed
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return $removed
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+proc ::pull_late_port_registers {block clock port_registers limit} {
+    set mean [mean_clock_arrival $clock slow]
+    set late {}
+    dict for {inst pin} $port_registers {
+        set arrival [port_slow_arrival $pin $clock]
+        if {$arrival ne "" && $arrival > $mean + $limit} {
+            lappend late [list $pin $arrival]
+        }
+    }
+    if {![llength $late]} {
+        puts [format "late port registers: %s none over %.1f ps, mean %.1f ps" $clock [expr {$mean + $limit}] $mean]
+        return 0
+    }
+
+    # candidate leaves: tree nets that clock registers, with their registers' places and mean
+    set polarity [clock_tree_polarity $block $clock]
+    set register_pins [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        dict set register_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set leaves {}
+    dict for {name odd} $polarity {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set loads 0
+        set places {}
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![dict exists $register_pins $iterm]} continue
+            set arrival [port_slow_arrival [dict get $register_pins $iterm] $clock]
+            if {$arrival eq ""} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend places [list $x $y]
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+        if {!$count || $loads >= $::PORT_LEAF_LOADS} continue
+        set leaf_mean [expr {$sum / $count}]
+        if {abs($leaf_mean - $mean) > $limit - 10} continue
+        lappend leaves [list $name $odd $places $leaf_mean]
+    }
+
+    set moved 0
+    set removed 0
+    foreach entry $late {
+        lassign $entry pin before
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [get_full_name $pin]
+        set old [$iterm getNet]
+        set old_name [$old getName]
+        if {![dict exists $polarity $old_name]} {
+            puts [format "late port registers: %s %.1f ps after the mean, behind a clock gate, left" $name [expr {$before - $mean}]]
+            continue
+        }
+        set odd [dict get $polarity $old_name]
+        lassign [$iterm getAvgXY] found x y
+        set ranked {}
+        foreach leaf $leaves {
+            lassign $leaf leaf_name leaf_odd places leaf_mean
+            if {$leaf_odd != $odd || $leaf_name eq $old_name} continue
+            set distance inf
+            foreach place $places {
+                lassign $place px py
+                set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+            }
+            lappend ranked [list $distance $leaf_name $leaf_mean]
+        }
+        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$::PORT_LEAF_TRIES - 1}]]
+        set kept ""
+        foreach candidate $ranked {
+            lassign $candidate distance leaf_name leaf_mean
+            $iterm connect [$block findNet $leaf_name]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set after [port_slow_arrival $pin $clock]
+            if {$after ne "" && abs($after - $mean) <= $limit} {
+                set kept [list $leaf_name $distance $after]
+                break
+            }
+        }
+        if {$kept eq ""} {
+            $iterm connect $old
+            estimate_parasitics -placement
+            puts [format "late port registers: %s %.1f ps after the mean, no leaf of %d tried serves, left" \
+                $name [expr {$before - $mean}] [llength $ranked]]
+            continue
+        }
+        lassign $kept leaf_name distance after
+        incr removed [port_remove_unloaded $old]
+        incr moved
+        puts [format "late port registers: %s from %s to %s (%.1f um away), %.1f ps to %.1f ps against the mean %.1f" \
+            $name $old_name $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+            [expr {$before - $mean}] [expr {$after - $mean}] $mean]
+    }
+    estimate_parasitics -placement
+    puts "late port registers: $clock $moved of [llength $late] moved, $removed clock cells removed"
+    return $moved
+}
