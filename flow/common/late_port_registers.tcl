@@ -1,22 +1,28 @@
 # late port registers
-# pull_late_port_registers BLOCK CLOCK PORT_REGISTERS LIMIT
-# Moves each port register whose clock arrives more than LIMIT ps after the clock's mean at the slow
-# corner onto a nearby leaf of the same clock, and returns the number moved.
+# pull_late_port_registers BLOCK CLOCK PORT_REGISTERS TRIGGER TARGET
+# Moves each port register whose clock arrives more than TRIGGER ps after the clock's mean at the
+# slow corner onto a nearby leaf of the same clock, and returns the number moved.
 #
 # Delaying the early port registers (the step before this one) cannot help a late one: in the top
-# rebuild of 2026-12-23 the QDR register u_writeback/u_qdr/beat_data[7] hung from a strip leaf
-# 118 um away, behind two wire buffers and a far-leaf buffer, and came 63.3 ps after the mean at SS
-# against the 55.6 ps that sign-off allows. A candidate leaf is a net of the clock's own tree (from
+# rebuild of 2026-12-23 the QDR register u_writeback/u_qdr/beat_data[7] hung alone on a far-leaf
+# buffer behind two wire buffers, 118 um from its strip column, and came 63.3 ps after the mean at
+# SS once extracted, against the 55.6 ps that sign-off allows. The placement estimate at the clock
+# tree read the strip's leaves about 1.9 times as late as extraction did (beat_data[7] +119.0 ps
+# against +63.3 ps, the next leaf +55.8 ps against +30.0 ps), so the step is triggered on the
+# estimate well above the target: the early step's 25 ps would have moved 130 registers that
+# extraction puts within 30 ps of the mean. A candidate leaf is a net of the clock's own tree (from
 # its source through buffers and inverters only, so that no register changes its gate), of the same
-# polarity as the register's present net, with fewer than PORT_LEAF_LOADS loads and its registers'
-# mean within LIMIT - 10 ps of the clock's mean. The nearest candidates, by the distance to their
-# nearest register, are tried in turn on the placement estimate, and a move stays only if the
-# register then lies within LIMIT of the mean; otherwise the register goes back to its own net.
-# Clock cells that a move leaves without loads are removed. Registers behind a clock gate are
-# reported and left.
+# polarity as the register's present net, with fewer than PORT_LEAF_LOADS loads, its registers'
+# mean within TARGET - 10 ps of the clock's mean, and a register within PORT_LEAF_REACH_UM (the
+# wire length above which the clock hook buffers a clock wire). The nearest candidates, by the
+# distance to their nearest register, are tried in turn on the placement estimate, and a move stays
+# only if the register then lies within TARGET of the mean; otherwise the register goes back to its
+# own net. Clock cells that a move leaves without loads are removed. Registers behind a clock gate
+# are reported and left.
 
 set ::PORT_LEAF_LOADS 30
 set ::PORT_LEAF_TRIES 4
+set ::PORT_LEAF_REACH_UM 60
 
 proc ::port_slow_arrival {pin clock} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -84,19 +90,20 @@ proc ::port_remove_unloaded {net} {
     return $removed
 }
 
-proc ::pull_late_port_registers {block clock port_registers limit} {
+proc ::pull_late_port_registers {block clock port_registers trigger limit} {
     set mean [mean_clock_arrival $clock slow]
     set late {}
     dict for {inst pin} $port_registers {
         set arrival [port_slow_arrival $pin $clock]
-        if {$arrival ne "" && $arrival > $mean + $limit} {
+        if {$arrival ne "" && $arrival > $mean + $trigger} {
             lappend late [list $pin $arrival]
         }
     }
     if {![llength $late]} {
-        puts [format "late port registers: %s none over %.1f ps, mean %.1f ps" $clock [expr {$mean + $limit}] $mean]
+        puts [format "late port registers: %s none over %.1f ps, mean %.1f ps" $clock [expr {$mean + $trigger}] $mean]
         return 0
     }
+    set reach [expr {$::PORT_LEAF_REACH_UM * [$block getDbUnitsPerMicron]}]
 
     # candidate leaves: tree nets that clock registers, with their registers' places and mean
     set polarity [clock_tree_polarity $block $clock]
@@ -152,7 +159,9 @@ proc ::pull_late_port_registers {block clock port_registers limit} {
                 lassign $place px py
                 set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
             }
-            lappend ranked [list $distance $leaf_name $leaf_mean]
+            if {$distance <= $reach} {
+                lappend ranked [list $distance $leaf_name $leaf_mean]
+            }
         }
         set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$::PORT_LEAF_TRIES - 1}]]
         set kept ""
