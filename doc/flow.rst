@@ -424,7 +424,7 @@ ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following
 3. Clock wires over 60 um are buffered (``repair_clock_nets -max_wire_length 60``).
 4. At the top, a leaf whose driver stands over 20 um from the centre of its registers, even a single one, gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT. Single registers count since a top run in which step 5 turned a ``BUFx6f`` wire buffer 30 um from one register into its LVT cell read 91.8 ps there.
 5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive (``flow/common/clock_tree.tcl``).
-6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows. A port register more than 75 ps after the mean on the placement estimate then moves to a nearby leaf (``flow/common/late_port_registers.tcl``): a net of the clock's own tree, traced from the clock's source through buffers and inverters so that no register changes its gate, of the register's polarity, with fewer than 30 loads, its registers' mean within 15 ps of the clock's mean and a register within 60 um. The nearest four such leaves, by the distance to their nearest register, are tried in turn on the placement estimate, and a move stays only when the register then lies within 25 ps of the mean; the clock cells that a move empties are removed. In the top rebuild of 2026-12-23 the one register over sign-off's limit (``u_writeback/u_qdr/beat_data[7]``, 63.3 ps after the mean at SS against 55.6 ps) hung alone on a far-leaf buffer behind two wire buffers, 118 um from its strip column, which no delay on the early registers mends. The trigger lies well above the 25 ps of the early step because the placement estimate at the clock tree read the strip's leaves about 1.9 times as late as extraction did (``beat_data[7]`` +119.0 ps against +63.3 ps, the next leaf +55.8 ps against +30.0 ps); at 25 ps the step moved the first of 130 registers, some onto a leaf 53 um away, at about 50 s a register. An earlier form of the step, which gave each late leaf a buffer of its own fed further up the tree, moved the mean 54 ps and was taken out (run record "Late port-register leaves").
+6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows. A port register more than 75 ps after the mean on the placement estimate then gets a leaf of its own beside a nearby one (``flow/common/late_port_registers.tcl``). A candidate is a leaf net of the clock's own tree, traced from the clock's source through buffers and inverters so that no register changes its gate, of the register's polarity, with its registers' mean within 15 ps of the clock's mean and a register within 60 um. The register gets a copy of the candidate's leaf buffer at its own place, fed from the net that feeds that buffer (passed over when that net has 30 loads or more), so that it keeps the clock slew of a leaf. The nearest four candidates are tried in turn on the placement estimate, and a copy stays only when the register then lies within 45 ps of the mean on the estimate (about 24 ps extracted, by the ratio below); the clock cells that the move empties are removed. In the top rebuild of 2026-12-23 the one register over sign-off's limit (``u_writeback/u_qdr/beat_data[7]``, 63.3 ps after the mean at SS against 55.6 ps) hung alone on a far-leaf buffer behind two wire buffers, 118 um from its strip column, which no delay on the early registers mends. The trigger lies well above the 25 ps of the early step because the placement estimate at the clock tree read the strip's leaves about 1.9 times as late as extraction did (``beat_data[7]`` +119.0 ps against +63.3 ps, the next leaf +55.8 ps against +30.0 ps); at 25 ps a first form of the step, which hung the registers directly on a candidate leaf, moved the first of 130 registers, some onto a leaf 53 um away, at about 50 s a register, and at 75 ps that form found one candidate for ``beat_data[7]`` and no move that served. With the copy, that candidate (``clkbuf_leaf_87_core_clk_regs``, 45.4 um away) took the register from +105.4 to +29.1 ps on the estimate, which a target of 25 ps had refused. An earlier form of the step, which gave each late leaf a buffer of its own fed further up the tree, moved the mean 54 ps and was taken out (run record "Late port-register leaves").
 7. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
 8. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
 9. The cells are legalized, and the stage stops if a clock-tree cell is still outside the clock cell list.

@@ -1,7 +1,7 @@
 # late port registers
 # pull_late_port_registers BLOCK CLOCK PORT_REGISTERS TRIGGER TARGET
-# Moves each port register whose clock arrives more than TRIGGER ps after the clock's mean at the
-# slow corner onto a nearby leaf of the same clock, and returns the number moved.
+# Gives each port register whose clock arrives more than TRIGGER ps after the clock's mean at the
+# slow corner a leaf of its own beside a nearby leaf of the same clock, and returns the number moved.
 #
 # Delaying the early port registers (the step before this one) cannot help a late one: in the top
 # rebuild of 2026-12-23 the QDR register u_writeback/u_qdr/beat_data[7] hung alone on a far-leaf
@@ -13,16 +13,22 @@
 # extraction puts within 30 ps of the mean. A candidate leaf is a net of the clock's own tree (from
 # its source through buffers and inverters only, so that no register changes its gate), of the same
 # polarity as the register's present net, with fewer than PORT_LEAF_LOADS loads, its registers'
-# mean within TARGET - 10 ps of the clock's mean, and a register within PORT_LEAF_REACH_UM (the
-# wire length above which the clock hook buffers a clock wire). The nearest candidates, by the
-# distance to their nearest register, are tried in turn on the placement estimate, and a move stays
-# only if the register then lies within TARGET of the mean; otherwise the register goes back to its
-# own net. Clock cells that a move leaves without loads are removed. Registers behind a clock gate
-# are reported and left.
+# mean within PORT_LEAF_WINDOW ps of the clock's mean, and a register within PORT_LEAF_REACH_UM (the
+# wire length above which the clock hook buffers a clock wire). The register gets a copy of the
+# nearest candidate's leaf buffer at its own place, fed from the same net as that buffer, so that it
+# becomes one more leaf beside the candidate's and keeps the clock slew of a leaf: hung directly on
+# a leaf 50 um away, it would carry that wire at its clock pin. The candidates are tried in turn on
+# the placement estimate, and a copy stays only if the register then lies within TARGET of the mean
+# (the strip leaves that the estimate put 55.8 ps late came out 30.0 ps late once extracted);
+# otherwise the copy goes and the register goes back to its own net. A feed net with
+# PORT_LEAF_LOADS loads or more is passed over (sign-off's fanout limit is 32). Clock cells that a
+# move leaves without loads are removed. Registers behind a clock gate are reported and left.
 
 set ::PORT_LEAF_LOADS 30
 set ::PORT_LEAF_TRIES 4
 set ::PORT_LEAF_REACH_UM 60
+set ::PORT_LEAF_WINDOW 15
+set ::late_port_buffers 0
 
 proc ::port_slow_arrival {pin clock} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -132,7 +138,7 @@ proc ::pull_late_port_registers {block clock port_registers trigger limit} {
         }
         if {!$count || $loads >= $::PORT_LEAF_LOADS} continue
         set leaf_mean [expr {$sum / $count}]
-        if {abs($leaf_mean - $mean) > $limit - 10} continue
+        if {abs($leaf_mean - $mean) > $::PORT_LEAF_WINDOW} continue
         lappend leaves [list $name $odd $places $leaf_mean]
     }
 
@@ -165,29 +171,55 @@ proc ::pull_late_port_registers {block clock port_registers trigger limit} {
         }
         set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$::PORT_LEAF_TRIES - 1}]]
         set kept ""
+        set tries {}
         foreach candidate $ranked {
             lassign $candidate distance leaf_name leaf_mean
-            $iterm connect [$block findNet $leaf_name]
+            # a copy of the leaf's buffer at the register, fed from the leaf buffer's own input
+            set output [[$block findNet $leaf_name] getFirstOutput]
+            if {$output eq "NULL"} continue
+            set driver [$output getInst]
+            if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} continue
+            set feed [[$driver findITerm A] getNet]
+            set feed_loads 0
+            foreach load [$feed getITerms] {
+                if {[$load isInputSignal]} {
+                    incr feed_loads
+                }
+            }
+            if {$feed_loads >= $::PORT_LEAF_LOADS} continue
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_late_port_$::late_port_buffers]
+            set net [odb::dbNet_create $block clknet_late_port_$::late_port_buffers]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $iterm connect $net
             estimate_parasitics -placement
             sta::worst_slack_cmd max
             set after [port_slow_arrival $pin $clock]
+            lappend tries [format "%s %.1f um %s" [$driver getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+                [expr {$after eq "" ? "untimed" : [format "%+.1f ps" [expr {$after - $mean}]]}]]
             if {$after ne "" && abs($after - $mean) <= $limit} {
-                set kept [list $leaf_name $distance $after]
+                set kept [list [$driver getName] [$buffer getName] $distance $after]
+                incr ::late_port_buffers
                 break
             }
+            $iterm connect $old
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
         }
         if {$kept eq ""} {
-            $iterm connect $old
             estimate_parasitics -placement
-            puts [format "late port registers: %s %.1f ps after the mean, no leaf of %d tried serves, left" \
-                $name [expr {$before - $mean}] [llength $ranked]]
+            puts [format "late port registers: %s %.1f ps after the mean, no leaf of %d tried serves (%s), left" \
+                $name [expr {$before - $mean}] [llength $ranked] [join $tries ", "]]
             continue
         }
-        lassign $kept leaf_name distance after
+        lassign $kept leaf_driver buffer_name distance after
         incr removed [port_remove_unloaded $old]
         incr moved
-        puts [format "late port registers: %s from %s to %s (%.1f um away), %.1f ps to %.1f ps against the mean %.1f" \
-            $name $old_name $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+        puts [format "late port registers: %s from %s to %s, a copy of %s (%.1f um away) on its input, %.1f ps to %.1f ps against the mean %.1f" \
+            $name $old_name $buffer_name $leaf_driver [expr {$distance / double([$block getDbUnitsPerMicron])}] \
             [expr {$before - $mean}] [expr {$after - $mean}] $mean]
     }
     estimate_parasitics -placement
