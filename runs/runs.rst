@@ -15,6 +15,15 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `top with input-limited partition views and late port registers <2026-12-23-scc_top-input-limit.rst>`_
+     - top
+     - rebuild from synthesis on release 1.5's partition through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on clock slew at TT (60.328 ps against 60, one pin) and the stale port-skew pending row; port skew 33.1 ps (passes); flat setup at SS +17.3 ps (passes); stage margin passes
+     - +17.3 ps after the threshold ECO (+17.3 ps before it, flow report)
+     - 0
+     - +3.2 ps at FF against the views and in flat timing on the flat SPEF
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - cell area 5,788.2 um2 (sign-off), utilization 58.9% final
    * - `top with the hold view and its own layer table <2026-12-23-scc_top-hold-view.rst>`_
      - top
      - rebuild from synthesis on release 1.5's partition through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on port skew (63.3 ps, one register) and levels (no partition run in the build); stage margin passes (1.0 ps); flat setup at SS −11.4 ps

@@ -8,14 +8,14 @@ The routed top of release 1.5: eight partitions in two rows of four, the spine b
 
 **Release 1.5, made from commit `77c2657`. Both levels are signed off (SIGNOFF PASS); the project's own measurements still miss three targets.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
 
-**Since release 1.5** the fast partition view carries the early arrival on its clocked outputs, the top's estimates read a layer table fitted on the top, and flat timing reads one flat SPEF in which the nets across the partition pins keep their wire. The one top rebuild with these changes ([run record](runs/2026-12-23-scc_top-hold-view.rst), on release 1.5's partition) passes the stage margin (1.0 ps) and flat hold at FF (+3.5 ps), but its sign-off misses `core_clk` port skew on one register (63.3 ps against 55.6 ps), flat setup at SS misses by 11.4 ps on a path into `u_part7`, and the top's RC correlation reads 14.33% largest. That run is not a release; no `make signoff` has run on these changes.
+**Since release 1.5** the fast partition view carries the early arrival on its clocked outputs, the partition views hold each data input to 80 ps of transition and take its setup constraints there, the top's estimates read a layer table fitted on the top, flat timing reads one flat SPEF in which the nets across the partition pins keep their wire, and a port register far after the clock's mean gets a leaf of its own. The latest top rebuild with these changes ([run record](runs/2026-12-23-scc_top-input-limit.rst), on release 1.5's partition) passes port skew (33.1 ps against 55.6 ps), flat timing at SS and FF (setup +17.3 ps at SS, hold +3.2 ps at FF) and the stage margin, and its sign-off fails on the clock slew of one pin at TT (60.328 ps against 60); the top's RC correlation reads 16.29% largest. These runs are not releases; no `make signoff` has run on these changes.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
+| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
@@ -25,8 +25,8 @@ The routed top of release 1.5: eight partitions in two rows of four, the spine b
 | partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
 | coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group) |
 | power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 
@@ -142,8 +142,9 @@ Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both lev
 Open, each in `signoff/pending` with its figure and cause:
 
 - The top's stage margin: 21.2 ps against 20 in releases 1.4 and 1.5, caused by the partition-fitted layer table (the top's M4 and M6 wires extract 12% and 29% higher, [release 1.5](runs/2026-12-22-release-1.5.rst)). With the top's own table the top rebuild of 2026-12-23 passes (1.0 ps); a clean `make signoff` has not repeated it.
-- Flat timing of both levels: setup at SS misses by 11.4 ps on `u_writeback/issue_addr[0][5]` to `u_part7/cmd_set_in[5]`, where one top buffer drives the pin of all eight partitions (114.3 fF) and the first cell inside `u_part7` takes 495.5 ps on the slow edge; the partition view's scalar setup constraint and missing `max_transition` hide this from the top. Hold passes on the flat SPEF (+3.5 ps at FF). Until 2026-12-23 flat timing timed every net across a partition pin without its wire, and until release 1.5 it read the partition views; flat figures of earlier records rest on that ([top rebuild](runs/2026-12-23-scc_top-hold-view.rst)).
-- `core_clk` port skew in the top rebuild of 2026-12-23: 63.3 ps against 55.6 ps on `u_writeback/u_qdr/beat_data[7]`, clocked from a strip column 118 um away that the strip feed accepted 59.7 ps late; the port-register step delays only early registers.
+- Flat timing of both levels: the top rebuild of 2026-12-23 missed setup at SS by 11.4 ps into `u_part7`, behind a top buffer that drove the pin of all eight partitions (289 of 408 partition data inputs read over 40 ps of transition, the worst about 1 ns, which the views named no limit for). With the views holding each data input to 80 ps, the next rebuild passes flat timing (setup +17.3 ps at SS, hold +3.2 ps at FF); a clean `make signoff` has not repeated it ([input limits](runs/2026-12-23-scc_top-input-limit.rst)).
+- `core_clk` port skew: 63.3 ps in the top rebuild of 2026-12-23 on one QDR register hung 118 um from its strip column; with the late-register step it passes at 33.1 ps, and its pending row is removed; a clean `make signoff` has not repeated it.
+- Clock slew at TT at the top: 60.328 ps against 60 on one pending-list register (`u_writeback/u_pending/g_entry[24].partial[78]`) in the rebuild with input-limited views; not yet read to its cause.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
