@@ -226,7 +226,7 @@ At power-up both resets are asserted together for at least four cycles of the sl
      - The packet being received and the response being sent are abandoned. ``cfg_in_ready`` and ``cfg_out_valid`` can still be high on the first edge after ``mgmt_rst_n`` falls and are low from then on. Counting and flushing run on.
      - ``cfg_in_ready`` rises after edge 3, and a word offered from then on is taken on edge 4.
 
-A configuration command caught by either reset is neither lost nor repeated. The Interface chapter, section Resets, gives the outcome for each state of the command. A QDR controller that is reset together with the block must still take the beat 1 of a burst that has already started.
+A configuration command caught by a reset asserted alone is neither lost nor repeated. The Interface chapter, section Resets, gives the outcome for each state of the command. A QDR controller that is reset together with the block must still take the beat 1 of a burst that has already started.
 
 QDR controller
 --------------
@@ -332,7 +332,7 @@ Views
 
 Each corner is written in a separate OpenROAD session, because with several corners loaded each timing model gets the slow corner's clock-to-output. The session reads the level's constraints without ``set_driving_cell``, which ``write_timing_model`` would count into every arc, extracts the database, propagates the clocks with their source latency at 0, and writes the SPEF, the mean latencies and the timing model. The slow session also writes the LEF. The top's sessions read the partition through the partition views written in the same run, so both levels rest on one partition database.
 
-The fast view is the hold view. ``write_timing_model`` builds each register-to-output arc from the late arrival at the output, that is the longest path from any register with the late derate, and a hold check needs the shortest path with the early derate. Liberty has one table per arc, so the fast session finds the late and the early arrival at every output for each clock edge and output edge before it writes the model, and lowers the arc's ``cell_rise`` and ``cell_fall`` tables by their difference. At the load of the level's constraints the fast arc then gives the early arrival; its change with load and its transition tables stay as written. On release 1.5's databases the difference was 22.3 to 32.2 ps on the partition's outputs and 30.5 to 67.5 ps on the top's. The input hold constraints are left as written, since their values already take the late clock and the early data. The slow and typical views keep their output arcs as written. Every view carries the constraints' derates in its arcs, and the integrating level's own derate comes on top; that is pessimistic by one derate for setup in the slow view and for hold in the fast view.
+The fast view is the one to time hold with, at FF. Sign-off also times hold at SS, and reads the slow view there, whose register-to-output arcs keep the late arrival, so hold at SS across a partition's outputs is optimistic in the check that reads the views and rests on flat timing across both levels (``make measure-flat``). The integrating level should time hold at FF with the fast view, setup at SS with the slow view and at TT with the typical view, and hold at SS or TT across the partition outputs only flat. The input hold constraints are valid in every view. ``write_timing_model`` builds each register-to-output arc from the late arrival at the output, that is the longest path from any register with the late derate, and a hold check needs the shortest path with the early derate. Liberty has one table per arc, so the fast session finds the late and the early arrival at every output for each clock edge and output edge before it writes the model, and lowers the arc's ``cell_rise`` and ``cell_fall`` tables by their difference. At the load of the level's constraints the fast arc then gives the early arrival; its change with load and its transition tables stay as written. On release 1.5's databases the difference was 22.3 to 32.2 ps on the partition's outputs and 30.5 to 67.5 ps on the top's. The input hold constraints are left as written, since their values already take the late clock and the early data. The slow and typical views keep their output arcs as written. Every view carries the constraints' derates in its arcs, and the integrating level's own derate comes on top; that is pessimistic by one derate for setup in the slow view and for hold in the fast view.
 
 The partition's views hold each data input to a transition of 80 ps (``max_transition``, ``PARTITION_INPUT_TRANSITION_PS``), and take its setup constraints at that transition. The views are written from constraints without a driving cell, so ``write_timing_model`` takes every input constraint at a transition of 0 and writes it as one value. The top then drove the broadcast command inputs of all eight partitions from one buffer each: on the top rebuild of 2026-12-23, 289 of the 408 partition data inputs read more than 40 ps of transition at SS, the worst about 1 ns, and no check saw it, while flat timing read -11.4 ps of setup behind one of them (run record "Top with the hold view and its own layer table"). Each session therefore writes the model a second time with every data input at 80 ps and puts that model's setup constraints into the view, with the limit on each data input, which the integrating level repairs to and signs off against. A slower edge only lengthens the partition's input paths, so the setup constraint at the limit holds for any transition within it, and the hold constraints stay at the fastest edge. On release 1.5's partition the setup constraints rose by 9 to 26 ps. The top's own views carry no such limit.
 

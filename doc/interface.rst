@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - Asynchronous, active low. Synchronized inside the block to ``mgmt_clk``.
 
-Both resets must be asserted together at power-up, for at least four cycles of the slower clock. Whatever state the registers power up in, no command is run and no response is sent until a command word is taken after the resets. Either reset can later be asserted alone. The effect of each is given under `Resets`_.
+Both resets must be asserted together at power-up, for at least four cycles of the slower clock. Whatever state the registers power up in, no command is run and no response is sent until a command word is taken after the resets. Either reset can later be asserted alone. A reset asserted alone may be as short as one cycle of its clock. The effect of each is given under `Resets`_.
 
 Event ports
 -----------
@@ -164,7 +164,7 @@ All configuration ports are on ``mgmt_clk``.
      - 32
      - Response word.
 
-A command packet is a single word. One command is handled at a time: after the last word of a packet is taken, ``cfg_in_ready`` stays low until the last word of its response has been taken. Every packet gets exactly one response, in order.
+A command packet is a single word. One command is handled at a time: after the last word of a packet is taken, ``cfg_in_ready`` stays low until the last word of its response has been taken. Every packet gets exactly one response, in order. A word may be withdrawn or changed until it is taken.
 
 Command word
 ~~~~~~~~~~~~
@@ -179,13 +179,13 @@ Command word
    * - 27:24
      - tag, returned in the response
    * - 23
-     - ``CFG_INJECT`` only: flip two bits
+     - ``CFG_INJECT`` only: flip two bits, ignored by the other commands
    * - 22:16
-     - ``CFG_INJECT`` only: codeword bit to flip (0 to 127)
+     - ``CFG_INJECT`` only: codeword bit to flip (0 to 127), ignored by the other commands. Codeword bits 119:0 hold the six partials, green packets in the lowest bits, and bits 127:120 the check bits.
    * - 15:12
      - reserved, write 0
    * - 11:0
-     - argument: an address ``{partition, set}``, an enable mask in bits 7:0, or a partition in bits 2:0
+     - argument: an address ``{partition, set}``, an enable mask in bits 7:0, or a partition in bits 2:0. The other argument bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ The first word of every response is a header.
    * - 19:12
      - zero
    * - 11:0
-     - ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT``: the address. ``CFG_ENABLE``: the mask now in force, in bits 7:0. ``CFG_STATUS``: the partition. Zero when the status is not 0.
+     - ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT``: the address. ``CFG_ENABLE``: the mask now in force, in bits 7:0. ``CFG_STATUS``: the partition, in bits 2:0. Zero when the status is not 0. Bits not listed are zero.
 
 A command whose status is not 0 is not carried out, and its response is the header alone. For a longer packet, the words after the first are taken and discarded, and the response follows the last word.
 
@@ -265,7 +265,7 @@ A command whose status is not 0 is not carried out, and its response is the head
      - 14
      - initialization has ended
 
-The status registers are cleared by a core reset only.
+Bits not listed are zero. The status registers are cleared by a core reset only.
 
 Ordering of commands, events and flushes
 ----------------------------------------
@@ -334,9 +334,11 @@ A mgmt reset alone:
 - leaves counting, flushing and the enable mask running as before;
 - lets a command already passed to the core finish there. Its response is discarded and not sent after the reset.
 
+The resets may overlap. A command caught by both runs at most once and gets no response, and later commands are handled normally.
+
 After either reset ends, the first access is taken. Counting edges from the first ``core_clk`` edge that samples ``core_rst_n`` high as edge 1, events sampled on edge 132 or earlier are dropped and the event sampled on edge 133 is counted. Counting edges from the first ``mgmt_clk`` edge that samples ``mgmt_rst_n`` high as edge 1, ``cfg_in_ready`` rises after edge 3, and a word offered from then on is taken on edge 4. A synchronizer can add one edge to either figure in silicon.
 
-.. list-table:: Response time, in ``mgmt_clk`` cycles from the edge that takes the command word to the first edge that shows the header, without a core reset
+.. list-table:: Response time, in ``mgmt_clk`` cycles from the edge that takes the command word to the first edge at which ``cfg_out_valid`` is sampled high with the header, without a core reset
    :header-rows: 1
 
    * - command
@@ -352,7 +354,7 @@ After either reset ends, the first access is taken. Counting edges from the firs
      - 7 to 17
      - 200
    * - ``CFG_CLEAR``
-     - 41 to 50
+     - 40 to 49 at a read latency of 112 cycles, about 0.28 fewer for each cycle less
      - 230
 
 The response to ``CFG_INJECT`` is sent once the command has been issued to its partition, and the response to ``CFG_CLEAR`` once its QDR write has gone out.
@@ -449,7 +451,7 @@ Partition boundary
    * - ``nom_set``
      - out
      - 9
-     - The nominee, from the highest occupied class.
+     - The nominee, from the highest occupied class, class 0 included, so every nonzero partial reaches the QDR copy once events stop.
    * - ``rsp_valid``
      - out
      - 1

@@ -123,7 +123,7 @@ Partition
 Counter sets and macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter set is a 128-bit codeword. It holds six partials (120 bits), least significant first: green packets (17), green bytes (23), yellow packets (17), yellow bytes (23), red packets (17) and red bytes (23). Eight check bits complete a (128,120) Hsiao SEC-DED code, in which every column is of odd weight, so an odd syndrome names exactly one bit and an even nonzero syndrome flags two.
+A counter set is a 128-bit codeword. It holds six partials (120 bits), least significant first: green packets (17), green bytes (23), yellow packets (17), yellow bytes (23), red packets (17) and red bytes (23). Codeword bits 119:0 hold the partial in this order and bits 127:120 the check bits. Eight check bits complete a (128,120) Hsiao SEC-DED code, in which every column is of odd weight, so an odd syndrome names exactly one bit and an even nonzero syndrome flags two.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The returned partial leaves the AD stage, so ``rsp_valid`` is high four cycles a
 Initialization and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scc_partition_init`` steps a row counter through 0 to 127 after reset and overrides the write ports of all nine macros with zero data and full masks. ``init_done`` rises after row 127, and commands and events are taken from the following cycle. ``scc_partition_status`` keeps saturating counts of corrected and uncorrectable reads, the set of the last uncorrectable read, and the sticky error and saturation bits. A correction is counted only when the read data is used, and not when the value was forwarded.
+``scc_partition_init`` steps a row counter through 0 to 127 after reset and overrides the write ports of all nine macros with zero data and full masks. ``init_done`` rises after row 127, and commands and events are taken from the following cycle. ``scc_partition_status`` keeps saturating counts of corrected and uncorrectable reads, the set of the last uncorrectable read, and the sticky error and saturation bits. A correction is counted for every operation's read, clears and injections included, unless its value was forwarded.
 
 Flush scheduler
 ---------------
@@ -277,7 +277,7 @@ Event path
 Write-back engine
 ~~~~~~~~~~~~~~~~~
 
-``scc_writeback`` runs a four-cycle frame and serves the partitions in turn, so each partition has one frame in every 32 cycles.
+``scc_writeback`` runs a four-cycle frame and serves the partitions in turn, in ascending order, one frame every 4 cycles, so each partition has one frame in every 32 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ Configuration and crossing
 
 On ``mgmt_clk``, ``scc_cfg_parser`` takes one single-word packet at a time and checks its opcode and length, and ``scc_cfg_responder`` builds the reply. A packet with a bad opcode or length is answered at once with a header alone, and a packet longer than one word gets the length status whatever its opcode. A valid command is passed to the core through ``scc_cfg_crossing``, a request and acknowledge handshake with a two-flop ``scc_sync`` each way. The command data is held stable while the request is up, and the reply data is held in a core register that changes only when the next command ends. Each side also passes a synchronized "out of reset" flag to the other. While the core is out of reset, the mgmt side holds a raised request and its data through a mgmt reset, and while the mgmt side is out of reset, the core side holds a raised acknowledge through a core reset. The reply data register has no reset (see `Resets`_).
 
-On ``core_clk``, ``scc_cfg_exec`` starts a command only when every partition has ended initialization. It answers ``CFG_ENABLE`` and ``CFG_STATUS`` itself, and hands ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT`` to the write-back engine as a partition command for a frame of the addressed partition (see `Write-back engine`_). A clear also allocates a pending-list entry, so its QDR copy is read and then written with zero, in order with the flushes. A clear completes when its beat 1 goes out, a partial read when its partial returns, and an injection when its command is sent.
+On ``core_clk``, ``scc_cfg_exec`` starts a command only when every partition has ended initialization. It answers ``CFG_ENABLE`` and ``CFG_STATUS`` itself, and hands ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT`` to the write-back engine as a partition command for a frame of the addressed partition (see `Write-back engine`_). A clear also allocates a pending-list entry, so its QDR copy is read and then written with zero, in order with the flushes. A clear completes when beat 0 of its zero write goes out, a partial read when its partial returns, and an injection when its command is sent.
 
 Latency
 -------
@@ -519,7 +519,7 @@ Clocking
 
 ``core_clk`` is built as a separate tree at each level from LVT buffers and inverters of whole drive only. The kit setup takes fractional-drive cells out of use altogether, which keeps them off clock nets and port registers. The register files' clock pins are taken off the clock before the tree is built, and afterwards each pin gets a BUFx6f of its own beside it, fed from the nearest leaf of the register tree. The macros are thus clocked from the flops' tree, and not ahead of them on a tree of their own. Behind their own buffers they are clocked about 50 ps after the flops at the slow corner (215 ps against a flop mean of 164 ps in the partition routed with 2.7 um straps), which the macros' read paths absorb. A pin carries 25 fF, so two pins on one leaf broke the clock slew limit, and one buffer for both pins of a register file drew enough current to overload the via stacks of its rail segment. Buffers closer than 6 um are therefore moved two rail pitches apart.
 
-Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. The view session also writes the mean clock latency of the partition's registers at each corner. The fast view, with which the top times hold, carries the early arrival on its register-to-output arcs, because the timing model is otherwise built from the late one, and each view holds the partition's data inputs to a transition of 80 ps, at which their setup constraints are taken (see Integration, section Views). The tree builder aims a partition's clock pin at the partition's latest register, which is a register-file clock pin behind its own buffer, and that left the partition's registers on average about 80 ps ahead of the top's. After the tree is built, each partition's clock pin is therefore delayed by LVT clock buffers until the pin's latency plus the partition's mean register latency meets the mean latency of the top's ``core_clk`` registers at the slow corner. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
+Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. The view session also writes the mean clock latency of the partition's registers at each corner. The fast view carries the early arrival on its register-to-output arcs, because the timing model is otherwise built from the late one, so it serves hold at FF. The slow view keeps the late arrival, so hold at SS across the partition outputs is optimistic in a check that reads the views and rests on flat timing. Each view holds the partition's data inputs to a transition of 80 ps, at which their setup constraints are taken (see Integration, section Views). The tree builder aims a partition's clock pin at the partition's latest register, which is a register-file clock pin behind its own buffer, and that left the partition's registers on average about 80 ps ahead of the top's. After the tree is built, each partition's clock pin is therefore delayed by LVT clock buffers until the pin's latency plus the partition's mean register latency meets the mean latency of the top's ``core_clk`` registers at the slow corner. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
 
 Each of the pending list's 32 entry gates clocks 133 registers, and the registers of every entry are spread over the whole list, because the list is placed bit by bit. The tree builder gives each gated net a tree of its own, so the 32 trees take the same shape and stack their buffers at the same branch points. In release 1.0, 56 of them stood in one 4 um by 14 um patch of the spine beside the middle channel, where detailed routing left all of its violations. After the tree is built, the 32 trees are therefore replaced by one. The first entry's tree runs ungated, and every leaf of every entry's own tree gets a gate of its own (``ICGx4``, on the entry's enable and ``scan_en``) with an LVT leaf buffer behind it, clocked from the nearest leaf of the shared tree. The RTL keeps one gate per entry, and the netlist has 16 for each entry, 512 in all. A gate alone drove its registers' clock pins with up to 84 ps of slew at TT, against the limit of 60 ps, hence the buffer. The gate and buffer put their registers about 50 ps after the top's other registers at the slow corner, so the shared tree takes its clock from the point of the tree above that brings the two groups closest.
 

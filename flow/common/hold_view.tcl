@@ -1,6 +1,8 @@
 # write_view CORNER LIBRARY_NAME FILE
 # Writes a level's timing view for one corner with write_timing_model. The fast view is the one
-# that the next level times hold with, so its clocked output arcs are moved to the early arrival.
+# to time hold with at FF, so its clocked output arcs are moved to the early arrival. The slow and
+# typical views keep the late arrival on those arcs, so hold at SS or TT across the outputs of a
+# level read through them is optimistic, and only flat timing checks it.
 #
 # write_timing_model builds every clocked output arc from the late arrival at the output: the
 # longest path from any register, with the late derate. A hold check at the next level needs the
