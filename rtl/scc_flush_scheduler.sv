@@ -34,6 +34,17 @@ module scc_flush_scheduler
     return index;
   endfunction
 
+  function automatic logic [CLASS_W-1:0] field_class(logic [15:0] field);
+    logic [CLASS_W-1:0] index;
+    index = '0;
+    for (int position = 0; position < 16; position++) begin
+      if (field[position]) begin
+        index = index | CLASS_W'(position);
+      end
+    end
+    return index;
+  endfunction
+
   logic [CLASSES-1:0][GROUPS-1:0] summary;
 
   logic scan_busy;
@@ -98,37 +109,43 @@ module scc_flush_scheduler
 
   assign scan_last = !scan_busy | (scan_word == 3'd7);
 
-  // stale bit sweep
-  // a set that moves up a class leaves its old summary bit set, and the classes below the pair collect such bits
-  // until they become the highest. While the target wants no scan, the port scans the set bits class by class
-  // from the top down instead, so that the nominations after the pair do not wait for empty scans.
-  logic [CLASS_W-1:0] sweep_class;
-  logic [GROUPS-1:0] sweep_left;
+  // group sweep
+  // while the target wants no scan, the port scans the groups that hold any summary bit in round robin, in the
+  // target's class. Every scan also prunes the group's stale bits in the other classes (see the prune below).
+  logic [GROUPS-1:0] column_occupied;
   logic [GROUPS-1:0] sweep_groups;
+  logic [GROUPS-1:0] sweep_after;
+  logic [3:0] sweep_last;
   logic sweep_any;
   logic [3:0] sweep_group;
   logic sweep_start;
 
-  assign sweep_groups = summary[sweep_class] & sweep_left;
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      column_occupied[group] = 1'b0;
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        column_occupied[group] = column_occupied[group] | summary[class_index][group];
+      end
+    end
+  end
+
+  assign sweep_after = sweep_groups & ~((16'd2 << sweep_last) - 16'd1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_any <= 1'b0;
-      sweep_class <= '1;
-      sweep_left <= '1;
+      sweep_last <= '0;
     end else begin
       sweep_any <= |sweep_groups;
       if (sweep_start) begin
-        sweep_left[sweep_group] <= 1'b0;
-      end else if (!(|sweep_groups)) begin
-        sweep_class <= sweep_class - 1'b1;
-        sweep_left <= '1;
+        sweep_last <= sweep_group;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sweep_group <= lowest_index(sweep_groups);
+    sweep_groups <= column_occupied;
+    sweep_group <= lowest_index((|sweep_after) ? sweep_after : sweep_groups);
   end
 
   assign sweep_start = scan_last & !scan_wanted & sweep_any;
@@ -144,12 +161,11 @@ module scc_flush_scheduler
     end else if (scan_last) begin
       scan_busy <= scan_wanted | sweep_any;
       scan_word <= '0;
+      scan_class <= target_class;
       if (scan_wanted) begin
-        scan_class <= target_class;
         scan_group <= target_group;
         round_group <= target_group;
-      end else if (sweep_any) begin
-        scan_class <= sweep_class;
+      end else begin
         scan_group <= sweep_group;
       end
     end else begin
@@ -169,6 +185,8 @@ module scc_flush_scheduler
   logic [3:0] found_bits;
   logic [CLASS_W-1:0] found_class;
   logic [6:0] found_row;
+  logic [3:0] found_occupied;
+  logic [3:0][CLASS_W-1:0] found_field_class;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -187,6 +205,8 @@ module scc_flush_scheduler
     found_row <= read_row;
     for (int field = 0; field < 4; field++) begin
       found_bits[field] <= bitmap_read_data[16 * field + int'(read_class)];
+      found_occupied[field] <= |bitmap_read_data[16 * field +: 16];
+      found_field_class[field] <= field_class(bitmap_read_data[16 * field +: 16]);
     end
   end
 
@@ -281,11 +301,14 @@ module scc_flush_scheduler
   assign base_succ_valid = succ_valid & !drop;
 
   // candidates of the word read
-  // in a cycle with a drop, an offer or a class refresh the scan takes nothing and leaves its candidates to a rescan
+  // in a cycle with an offer or a class refresh the scan takes nothing and leaves its candidates to a rescan. A drop
+  // holds back only the refresh and the hold of the pair's own sets. Drops come at a fixed phase of the frame, and a
+  // scan deferred by each of them could miss a set at the same word of its group frame after frame.
   logic defer;
   logic [3:0] eligible;
   logic [3:0] held;
   logic [3:0] found_in_flight;
+  logic [3:0] other_class;
   logic [3:0] match_nom;
   logic [3:0] match_succ;
   logic [3:0] taken;
@@ -294,22 +317,28 @@ module scc_flush_scheduler
 
   for (genvar field = 0; field < 4; field++) begin : g_candidate
     logic [SET_W-1:0] candidate;
-    logic in_flight;
+    logic listed;
+    logic labeled;
 
     assign candidate = {found_row, 2'(field)};
 
     always_comb begin
-      in_flight = arrival_valid & (arrival_set == candidate);
+      listed = 1'b0;
       for (int entry = 0; entry < INFLIGHT; entry++) begin
-        in_flight = in_flight | (flight_valid[entry] & (flight_set[entry] == candidate));
+        listed = listed | (flight_valid[entry] & (flight_set[entry] == candidate));
       end
     end
 
-    assign found_in_flight[field] = in_flight;
+    // a held set keeps no bit in the class it is held with
+    assign labeled = (nom_valid & (nom_set == candidate) & (found_field_class[field] == nom_class))
+                   | (succ_valid & (succ_set == candidate) & (found_field_class[field] == succ_class));
+
+    assign found_in_flight[field] = listed | (arrival_valid & (arrival_set == candidate));
+    assign other_class[field] = found_valid & found_occupied[field] & (found_field_class[field] != found_class) & !listed & !labeled;
     assign match_nom[field] = found_valid & found_bits[field] & nom_valid & (nom_set == candidate);
     assign match_succ[field] = found_valid & found_bits[field] & succ_valid & (succ_set == candidate);
     assign held[field] = (match_nom[field] | match_succ[field]) & !defer;
-    assign eligible[field] = found_valid & found_bits[field] & !in_flight & !match_nom[field] & !match_succ[field];
+    assign eligible[field] = found_valid & found_bits[field] & !found_in_flight[field] & !match_nom[field] & !match_succ[field];
   end
 
   // class refresh of a held set
@@ -343,7 +372,7 @@ module scc_flush_scheduler
     end
   end
 
-  assign scan_take = (|eligible) & !defer & !refresh;
+  assign scan_take = (|eligible) & !offer_valid & !refresh;
 
   // take, the offer or else the scan's pick
   // a nominee is never dropped for a higher class but pushed to successor, so a flush already on its way still finds it
@@ -417,6 +446,7 @@ module scc_flush_scheduler
   logic rescan_pending;
   logic [CLASS_W-1:0] rescan_pending_class;
   logic [3:0] rescan_pending_group;
+  logic [CLASSES-1:0] found_other;
   logic park_pending;
   logic [CLASS_W-1:0] park_pending_class;
   logic [3:0] park_pending_group;
@@ -425,6 +455,16 @@ module scc_flush_scheduler
   assign class_entry = class_write_valid & class_write_occupied & !class_in_flight;
   assign rescan = found_valid & (|(found_bits & ~held & ~taken & ~found_in_flight));
   assign park = displace | (offer_valid & !take_nom & !take_succ);
+
+  // classes of the other sets in the word read
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      found_other[class_index] = 1'b0;
+      for (int field = 0; field < 4; field++) begin
+        found_other[class_index] = found_other[class_index] | (other_class[field] & (found_field_class[field] == CLASS_W'(class_index)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -447,13 +487,62 @@ module scc_flush_scheduler
     park_pending_group <= displace ? succ_set[8:5] : offer_set[8:5];
   end
 
-  // summary, cleared at the first read of a scan, set wins
+  // group prune
+  // after the last word of a scan, the group's bit in each other class is cleared if no set outside the pair and
+  // the in-flight list was found in that class and no set request for it came after the first read. Clearing at
+  // the end keeps the target from seeing a class empty while the scan is still reading its sets.
+  logic [CLASSES-1:0] read_requests;
+  logic [CLASSES-1:0] found_requests;
+  logic [CLASSES-1:0] requested;
+  logic [CLASSES-1:0] seen;
+  logic [CLASSES-1:0] seen_word;
+  logic prune_valid;
+  logic [3:0] prune_group;
+  logic [CLASSES-1:0] prune_classes;
+
+  // set requests for the group being read and for the group being judged
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      read_requests[class_index] = (entry_pending & (entry_pending_class == CLASS_W'(class_index)) & (entry_pending_group == read_row[6:3]))
+                                 | (rescan_pending & (rescan_pending_class == CLASS_W'(class_index)) & (rescan_pending_group == read_row[6:3]))
+                                 | (park_pending & (park_pending_class == CLASS_W'(class_index)) & (park_pending_group == read_row[6:3]));
+      found_requests[class_index] = (entry_pending & (entry_pending_class == CLASS_W'(class_index)) & (entry_pending_group == found_row[6:3]))
+                                  | (rescan_pending & (rescan_pending_class == CLASS_W'(class_index)) & (rescan_pending_group == found_row[6:3]))
+                                  | (park_pending & (park_pending_class == CLASS_W'(class_index)) & (park_pending_group == found_row[6:3]));
+    end
+  end
+
+  assign seen_word = (found_row[2:0] == 3'd0) ? found_other : (seen | found_other);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prune_valid <= 1'b0;
+    end else begin
+      prune_valid <= found_valid & (found_row[2:0] == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid & (read_row[2:0] == 3'd0)) begin
+      requested <= read_requests;
+    end else begin
+      requested <= requested | read_requests;
+    end
+    if (found_valid) begin
+      seen <= seen_word;
+    end
+    prune_group <= found_row[6:3];
+    prune_classes <= ~(seen_word | requested | found_requests) & ~(CLASSES'(1) << found_class);
+  end
+
+  // summary, cleared at the first read of a scan or by a prune, set wins
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_summary_class
     for (genvar group = 0; group < GROUPS; group++) begin : g_summary_group
       logic clear;
       logic set;
 
-      assign clear = scan_busy & (scan_word == 3'd0) & (scan_class == CLASS_W'(class_index)) & (scan_group == 4'(group));
+      assign clear = (scan_busy & (scan_word == 3'd0) & (scan_class == CLASS_W'(class_index)) & (scan_group == 4'(group)))
+                   | (prune_valid & prune_classes[class_index] & (prune_group == 4'(group)));
       assign set = (entry_pending & (entry_pending_class == CLASS_W'(class_index)) & (entry_pending_group == 4'(group)))
                  | (rescan_pending & (rescan_pending_class == CLASS_W'(class_index)) & (rescan_pending_group == 4'(group)))
                  | (park_pending & (park_pending_class == CLASS_W'(class_index)) & (park_pending_group == 4'(group)));

@@ -909,11 +909,76 @@
     $display("scan order: partition %0d read the sets of %0d steps in order", 4 * pipe, scan_steps[pipe]);
   endtask
 
+  // largest-counter-first rounds over 64 fixed sets of one partition, 31 events of 16,383 bytes in 32 cycles.
+  // Each event goes to the set with the fewest bytes since its last flush among the sets not yet flushed in the
+  // round, and while five or fewer are left to the one with the most. A round ends when all 64 are flushed.
+  localparam int ROUND_SETS = 64;
+  localparam int ROUND_TAIL = 5;
+
+  task automatic lcf_rounds(int pipe, int partition, int cycles);
+    logic [11:0] sets [ROUND_SETS];
+    longint bytes [ROUND_SETS];
+    bit flushed [ROUND_SETS];
+    int left;
+    int rounds;
+    int choice;
+    longint stop;
+
+    for (int k = 0; k < ROUND_SETS; k++) begin
+      sets[k] = {3'(partition), free_set(partition, 0, 511)};
+      bytes[k] = 0;
+      flushed[k] = 0;
+    end
+    left = ROUND_SETS;
+    rounds = 0;
+    stop = core_edges + cycles;
+
+    while (core_edges < stop) begin
+      @(posedge core_clk);
+      if (qdr_rd_valid && partition_of(qdr_rd_addr) == partition)
+        for (int k = 0; k < ROUND_SETS; k++)
+          if (qdr_rd_addr == sets[k]) begin
+            bytes[k] = 0;
+            if (!flushed[k]) begin
+              flushed[k] = 1;
+              left--;
+            end
+          end
+      if (left == 0) begin
+        for (int k = 0; k < ROUND_SETS; k++)
+          flushed[k] = 0;
+        left = ROUND_SETS;
+        rounds++;
+      end
+
+      // the limiter holds back one event in 32
+      if (script_size(pipe) < 2) begin
+        choice = -1;
+        for (int k = 0; k < ROUND_SETS; k++)
+          if (!flushed[k] && (choice < 0 || ((left <= ROUND_TAIL) ? bytes[k] > bytes[choice] : bytes[k] < bytes[choice])))
+            choice = k;
+        push_address(sets[choice], 14'h3fff, 2'($urandom));
+        bytes[choice] += 16383;
+      end
+    end
+    $display("lcf rounds: partition %0d ended %0d rounds in %0d cycles", partition, rounds, cycles);
+  endtask
+
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
     power_up();
     order_begin();
+
+    // largest-counter-first rounds. Seed 86 reaches, in the first round, a nomination that waits behind stale
+    // summary bits of the classes below the pair when the scan leaves them.
+    void'($urandom(plusarg_int("lcf_seed", 86)));
+    fork
+      lcf_rounds(0, 1, plusarg_int("lcf_cycles", 12000));
+      lcf_rounds(1, 4, plusarg_int("lcf_cycles", 12000));
+    join
+    stop_scripts();
+    drain_order();
 
     for (int round = 0; round < plusarg_int("rounds", 2); round++) begin
       for (int pipe = 0; pipe < 2; pipe++)
