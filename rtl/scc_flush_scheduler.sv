@@ -121,11 +121,9 @@ module scc_flush_scheduler
   logic sweep_start;
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      column_occupied[group] = 1'b0;
-      for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        column_occupied[group] = column_occupied[group] | summary[class_index][group];
-      end
+    column_occupied = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      column_occupied = column_occupied | summary[class_index];
     end
   end
 
