@@ -194,6 +194,7 @@ What it leaves out:
 - Partial reads together with flushes or clears in one run. Reads with flushes alone, even with an in-flight list of one entry, had explored 6.65 million states with 1.19 million queued when stopped at 400 s. Reads are run on their own, where they exercise the skid, the forwarding and the unchanged class, and a read never enters the in-flight list.
 - Events to a saturated set. With them a flush-only run had explored 28.7 million states with 4 million queued at 300 s. Saturation itself is reached, and only the repeated events at the limit are left out.
 - Clears at the scan size, where the scan runs with flushes only.
+- The sweep, and the prune of a group's bits in the other classes. The model clears and sets only the bit of the scanned class. The RTL also takes a scan candidate in a cycle with a drop, which the model defers.
 - Injection commands, SEC-DED and the error counters, and so the forced class write after an uncorrectable read and a refresh to a lower class.
 - More than one set per bitmap word (the choice among the fields of a word), and a successor displaced by a third set (two sets never displace one another, so that rule is in the model but not exercised).
 - Event lengths and colors (every event adds one), the count enable, initialization, and resets.

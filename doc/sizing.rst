@@ -223,7 +223,7 @@ The bound holds for any scheduler that keeps the rules below. The flush cycle t 
    * - Configuration. At most one frame in 16 of a partition is given to a configuration command while a flush is ready.
      - one in 16
 
-The nominee and successor use two of the four frames of the decision rule, because a set found by the scan waits as successor and then as nominee. A round-0 frame can take a third frame. A higher candidate that pushes the nominee back to successor can take the fourth. A set that enters a class above the nominee's must therefore be found, and the nominee replaced, before the 128 cycles have run out. Stale summary bits count against this time. Each costs a scan of 8 cycles, and one class can hold one stale bit in each of its 16 groups, which is 128 cycles on its own. The scan must keep stale bits in the classes at and below the successor's from accumulating, or verification will see the decision rule fail. A frame with no nominee while a set of class 1 or higher is outside the in-flight list breaks the empty-frame rule in the same way.
+The nominee and successor use two of the four frames of the decision rule, because a set found by the scan waits as successor and then as nominee. A round-0 frame can take a third frame. A higher candidate that pushes the nominee back to successor can take the fourth. A set that enters a class above the nominee's must therefore be found, and the nominee replaced, before the 128 cycles have run out. Scans that find no set of the highest class count against this time, at 8 cycles each. A set of the highest class outside the pair and the in-flight list is held at most 18 + 8e cycles after the successor's place empties, and at most 22 + 8e cycles after a class write puts it above the successor's class. The first figure is 8 cycles for a scan under way and 10 from the start of a scan to a set in its last word being held, and the second adds 4 cycles for the summary and the two target registers. The count e has one scan for each set that left its class outside the pair without a scan of its group since (a clear), for each class change of the nominee or successor (its refresh), and for each class change of the set itself in that time, two for each retired set offered meanwhile, which defers a candidate to a rescan, and one because the target can start a scan on a summary two cycles old. Stale bits of sets that climbed outside the pair do not count, because each lies below the set's new class and is cleared by the next scan of its group (Specification, Bitmap scan). After the nominee's flush the new successor must be held within 60 cycles, in time for the nominee of the frame after next, so e must stay at or below 5. With one offer in the 60 cycles, as at the longest read latency, that leaves two scans for clears and class changes. A frame with no nominee while a set of class 1 or higher is outside the in-flight list breaks the empty-frame rule in the same way.
 
 Reference model
 ~~~~~~~~~~~~~~~

@@ -239,16 +239,18 @@ The summary is 256 flops, one for each class and group of 32 sets (eight bitmap 
 - a successor pushed out of the pair,
 - a retired set that is offered to the pair and not taken.
 
-A bit is cleared on the first read of a scan of its class and group, and a set in the same cycle wins over the clear. A set bit arriving one cycle late can only delay a scan, and never loses a set. A class write to a set in flight writes the bitmap but sets no summary bit, because the set's in-flight entry keeps the class instead (see `In-flight list`_).
+A bit is cleared on the first read of a scan of its class and group, and a set in the same cycle wins over the clear. The scan clears the group's bits in the other classes after its last word when they are stale (see `Bitmap scan`_). A set bit arriving one cycle late can only delay a scan, and never loses a set. A class write to a set in flight writes the bitmap but sets no summary bit, because the set's in-flight entry keeps the class instead (see `In-flight list`_).
 
 Bitmap scan
 ~~~~~~~~~~~
 
 The scan target is the highest class whose summary has a bit set, and within it the next group with a bit set in round-robin order. The target is registered in two steps, so a scan may start on a summary two cycles old, which costs at most an empty scan. A scan reads the eight words of its group on consecutive cycles, and the next scan can start directly after it. The word read returns on the macro outputs one cycle later and is registered again before the candidates are judged.
 
-A set found in the scanned class is a candidate unless it is in the in-flight list, its flush or clear arrives in the same cycle, or it is already nominee or successor. No candidate is taken in a cycle in which a flush or clear takes the nominee or the successor, a retired set is offered, or a held set changes class. Every found set outside the in-flight list that is not taken sets its summary bit again, so a set passed over is found by a later scan. A found set that is already held sets no bit, except in a cycle with a flush or clear of the nominee or successor or with an offer. A set found in flight never sets a bit, so the scan never returns to a group for a set in flight, and sets of lower classes are nominated meanwhile. A stale summary bit costs one empty scan of eight cycles and never blocks nomination.
+A set found in the scanned class is a candidate unless it is in the in-flight list, its flush or clear arrives in the same cycle, or it is already nominee or successor. No candidate is taken in a cycle in which a retired set is offered or a held set changes class. A flush or clear of the nominee or the successor in the same cycle does not stop the take. Drops come at a fixed phase of the frame, so a scan deferred by them could miss a set at the same word of its group frame after frame. Every found set outside the in-flight list that is not taken sets its summary bit again, so a set passed over is found by a later scan. A found set that is already held sets no bit, except in a cycle with a flush or clear of the nominee or successor or with an offer. A set found in flight never sets a bit, so the scan never returns to a group for a set in flight, and sets of lower classes are nominated meanwhile. A stale summary bit costs one empty scan of eight cycles and never blocks nomination.
 
-The target starts no scan while a nominee and a successor are held and no class above the successor's is occupied, because nothing it found could displace them. The bitmap read port then sweeps instead. The sweep steps down through the classes, one class per cycle while it finds no set bit, and scans each group of the class whose bit is set, through the same candidate logic. A set that moved up a class leaves its old bit set, so without the sweep the classes below the pair collect stale bits, and once the pair has been flushed the scan would pass through them at 8 cycles each before it reached a set. The target keeps its own round-robin group, so the sweep does not change the order in which it visits the groups of a class. A target scan waits for a sweep scan that has started, which delays it by at most 7 cycles.
+Every scan also prunes its group. It notes the class of each set in the words it reads, leaving out the sets in the in-flight list and a held set in the class it is held with. One cycle after its last word has been judged, the group's bit in each other class is cleared if no such set was found in that class and no set request for that class and group came after the first read. The bits stay set while the scan reads, so the target never sees a class as empty while its sets are being read. A set that moves up a class leaves its old bit set until the next scan of its group, and that bit lies below the set's new class. Stale bits therefore never pile up in a class, and the only stale bits above the highest set outside the pair are left by sets that left their class without a scan of their group since.
+
+The target starts no scan while a nominee and a successor are held and no class above the successor's is occupied, because nothing it found could displace them. The bitmap read port then sweeps instead. The sweep scans the groups that hold a summary bit in any class, in round-robin order and in the target's class, through the same candidate logic, so every such group is pruned at least once in 16 sweep scans. The target keeps its own round-robin group, so the sweep does not change the order in which it visits the groups of a class. A target scan waits for a sweep scan that has started, which delays it by at most 7 cycles. The time from the successor's place emptying to the next nomination is bounded in the Sizing chapter, section Scheduler rules.
 
 Nominee and successor
 ~~~~~~~~~~~~~~~~~~~~~
