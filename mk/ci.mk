@@ -21,7 +21,7 @@ ci-group-partition:
 	@echo ci-function-partition
 
 ci-group-docs:
-	@echo ci-docs model-reference four-state four-state-damaged
+	@echo ci-docs model-reference four-state four-state-damaged reset-skew reset-skew-damaged
 
 ci-docs:
 	python3 -c "import docutils.core, sys; [docutils.core.publish_doctree(open(f).read(), source_path=f, settings_overrides={'halt_level': 2, 'report_level': 2}) for f in sys.argv[1:]]" doc/*.rst runs/*.rst

@@ -32,6 +32,8 @@ step partition-flow make CPU_LIST=0-5 NUM_CORES=6 partition partition-cts partit
 {
   step four-state make TESTS_CPU_LIST=6 four-state
   step four-state-damaged make TESTS_CPU_LIST=6 four-state-damaged
+  step reset-skew make TESTS_CPU_LIST=6 reset-skew
+  step reset-skew-damaged make TESTS_CPU_LIST=6 reset-skew-damaged
 } &
 wait
 step partition-abstract make TOP_CPU_LIST=0-11 partition-abstract

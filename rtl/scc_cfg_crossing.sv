@@ -9,6 +9,7 @@ module scc_cfg_crossing
   input  logic                  send_double,
   input  logic [QDR_ADDR_W-1:0] send_arg,
   output logic                  idle,
+  output logic                  held,
   output logic                  reply,
   output logic [PARTIAL_W-1:0]  payload,
 
@@ -23,10 +24,10 @@ module scc_cfg_crossing
   input  logic [PARTIAL_W-1:0]  result
 );
 
-  logic                  mgmt_alive;
   logic                  core_alive;
   logic                  core_alive_mgmt;
-  logic                  mgmt_alive_core;
+  logic                  core_seen;
+  logic                  core_seen_core;
 
   logic                  request;
   logic                  discard;
@@ -35,18 +36,22 @@ module scc_cfg_crossing
   logic                  request_double;
   logic [QDR_ADDR_W-1:0] request_arg;
   logic                  request_core;
+  logic                  free;
+  logic                  load;
 
   logic                  acknowledge;
   logic                  acknowledge_mgmt;
   logic                  capture;
 
-  // each side tells the other that it is out of reset
-  always_ff @(posedge mgmt_clk) begin
-    mgmt_alive <= mgmt_rst_n;
-  end
-
+  // core out of reset, as each side sees it. the core takes a request only
+  // once the mgmt side has seen it out of reset, because a mgmt reset drops
+  // a request while it sees the core in reset. the echo starts one mgmt edge
+  // after the flag, so that a request dropped on the flag's last low edge
+  // has left request_core before the echo arrives. after a core reset,
+  // core_alive stays low until the echo has fallen, so that a short reset
+  // leaves no echo from before it.
   always_ff @(posedge core_clk) begin
-    core_alive <= core_rst_n;
+    core_alive <= core_rst_n && (core_alive || !core_seen_core);
   end
 
   scc_sync u_core_alive_sync (
@@ -55,10 +60,14 @@ module scc_cfg_crossing
     .q(core_alive_mgmt)
   );
 
-  scc_sync u_mgmt_alive_sync (
+  always_ff @(posedge mgmt_clk) begin
+    core_seen <= core_alive_mgmt;
+  end
+
+  scc_sync u_core_seen_sync (
     .clk(core_clk),
-    .d(mgmt_alive),
-    .q(mgmt_alive_core)
+    .d(core_seen),
+    .q(core_seen_core)
   );
 
   scc_sync u_request_sync (
@@ -73,26 +82,34 @@ module scc_cfg_crossing
     .q(acknowledge_mgmt)
   );
 
-  // mgmt side. a mgmt reset keeps an outstanding request and its data until
-  // the core acknowledges it, and marks its reply for discarding. the hold
-  // applies only while the core side is out of reset, so that a power-up
-  // with both resets asserted leaves no unknown request behind.
-  assign idle = !request && !acknowledge_mgmt;
+  // mgmt side. a command waits in held when a mgmt reset catches it between
+  // its take and its request, and goes out as soon as the crossing is free.
+  // a mgmt reset keeps a raised request, a held command and their data
+  // until the core acknowledges them, and marks the reply for discarding.
+  // all of it is kept only while the core is seen out of reset, so that a
+  // power-up with both resets asserted leaves no unknown request behind.
+  assign free = !request && !acknowledge_mgmt;
+  assign idle = free && !held;
+  assign load = free && (held || send);
 
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
-      request <= request && core_alive_mgmt && !acknowledge_mgmt;
-      discard <= request && core_alive_mgmt && !acknowledge_mgmt;
+      request <= core_alive_mgmt && ((request && !acknowledge_mgmt) || load);
+      discard <= core_alive_mgmt && ((request && !acknowledge_mgmt) || load);
+      held <= core_alive_mgmt && !free && (held || send);
     end else if (request && acknowledge_mgmt) begin
       request <= 1'b0;
       discard <= 1'b0;
-    end else if (send && idle) begin
+    end else if (load) begin
       request <= 1'b1;
+      discard <= held;
+      held <= 1'b0;
     end
   end
 
+  // the sender keeps the command of a held request unchanged
   always_ff @(posedge mgmt_clk) begin
-    if (mgmt_rst_n && send && idle) begin
+    if (load) begin
       request_opcode <= send_opcode;
       request_flip <= send_flip;
       request_double <= send_double;
@@ -102,10 +119,8 @@ module scc_cfg_crossing
 
   assign reply = mgmt_rst_n && request && acknowledge_mgmt && !discard;
 
-  // core side. the request data is stable while the request is up. a core
-  // reset keeps a raised acknowledge while the mgmt side is out of reset,
-  // so that a finished command is never run twice.
-  assign capture = core_rst_n && request_core && !acknowledge && !cmd_valid;
+  // core side. the request data is stable while the request is up
+  assign capture = core_rst_n && core_seen_core && request_core && !acknowledge && !cmd_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -126,14 +141,14 @@ module scc_cfg_crossing
     end
   end
 
-  // a command can end in the first cycle of a core reset, before the reset
-  // has reached the command engine. it is acknowledged then too, because a
-  // clear whose zero write has gone out must not run again.
+  // a core reset keeps the acknowledge while the request is up, so that a
+  // finished command is never run twice. a command can end in the first
+  // cycle of a core reset, before the reset has reached the command engine.
+  // it is acknowledged then too, because a clear whose zero write has gone
+  // out must not run again.
   always_ff @(posedge core_clk) begin
     if (!request_core) begin
       acknowledge <= 1'b0;
-    end else if (!core_rst_n) begin
-      acknowledge <= (acknowledge || done) && mgmt_alive_core;
     end else if (done) begin
       acknowledge <= 1'b1;
     end

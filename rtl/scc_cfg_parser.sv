@@ -18,7 +18,8 @@ module scc_cfg_parser
   output logic [6:0]            packet_flip,
   output logic                  packet_double,
   output logic [QDR_ADDR_W-1:0] packet_arg,
-  input  logic                  packet_done
+  input  logic                  packet_done,
+  input  logic                  held
 );
 
   logic accept;
@@ -35,7 +36,9 @@ module scc_cfg_parser
               || (cfg_in_data[31:28] == CFG_STATUS)
               || (cfg_in_data[31:28] == CFG_INJECT);
 
-  // one packet at a time: no word is taken until its response has gone
+  // one packet at a time: no word is taken until its response has gone.
+  // a command held over a mgmt reset keeps its data here, so no word is
+  // taken until the crossing has sent it on.
   assign pending_next = (pending && !packet_done) || (accept && cfg_in_last);
 
   always_ff @(posedge clk) begin
@@ -44,7 +47,7 @@ module scc_cfg_parser
       cfg_in_ready <= 1'b0;
     end else begin
       pending <= pending_next;
-      cfg_in_ready <= !pending_next;
+      cfg_in_ready <= !pending_next && !held;
     end
   end
 

@@ -37,7 +37,7 @@ module scc_cfg_responder
   logic [31:0]           header;
   logic [31:0]           body;
 
-  assign send = (state == WAIT_IDLE) && idle;
+  assign send = (state == WAIT_IDLE);
   assign taken = cfg_out_valid && cfg_out_ready;
   assign packet_done = taken && cfg_out_last;
 

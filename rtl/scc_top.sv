@@ -42,6 +42,7 @@ module scc_top
   logic                            core_rst_sync_n;
   logic                            core_rst_q_n;
   logic                            mgmt_rst_sync_n;
+  logic                            mgmt_rst_q_n;
 
   logic [1:0][3:0]                 dist_valid;
   logic [1:0][SET_W-1:0]           dist_set;
@@ -92,6 +93,7 @@ module scc_top
   logic                            packet_done;
   logic                            send;
   logic                            crossing_idle;
+  logic                            crossing_held;
   logic                            reply;
   logic [PARTIAL_W-1:0]            payload;
 
@@ -120,6 +122,12 @@ module scc_top
   // identical copies, so the tree toward the partitions is built by buffering.
   always_ff @(posedge core_clk) begin
     core_rst_q_n <= core_rst_sync_n;
+  end
+
+  // the synchronizer asserts at any time, so the mgmt registers take the
+  // reset from one register that changes only on mgmt_clk
+  always_ff @(posedge mgmt_clk) begin
+    mgmt_rst_q_n <= mgmt_rst_sync_n;
   end
 
   // event path
@@ -192,7 +200,7 @@ module scc_top
   // configuration, mgmt side
   scc_cfg_parser u_parser (
     .clk(mgmt_clk),
-    .rst_n(mgmt_rst_sync_n),
+    .rst_n(mgmt_rst_q_n),
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_ready(cfg_in_ready),
     .cfg_in_last(cfg_in_last),
@@ -204,12 +212,13 @@ module scc_top
     .packet_flip(packet_flip),
     .packet_double(packet_double),
     .packet_arg(packet_arg),
-    .packet_done(packet_done)
+    .packet_done(packet_done),
+    .held(crossing_held)
   );
 
   scc_cfg_responder u_responder (
     .clk(mgmt_clk),
-    .rst_n(mgmt_rst_sync_n),
+    .rst_n(mgmt_rst_q_n),
     .packet_valid(packet_valid),
     .packet_opcode(packet_opcode),
     .packet_tag(packet_tag),
@@ -228,13 +237,14 @@ module scc_top
 
   scc_cfg_crossing u_crossing (
     .mgmt_clk(mgmt_clk),
-    .mgmt_rst_n(mgmt_rst_sync_n),
+    .mgmt_rst_n(mgmt_rst_q_n),
     .send(send),
     .send_opcode(packet_opcode),
     .send_flip(packet_flip),
     .send_double(packet_double),
     .send_arg(packet_arg),
     .idle(crossing_idle),
+    .held(crossing_held),
     .reply(reply),
     .payload(payload),
     .core_clk(core_clk),

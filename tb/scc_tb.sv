@@ -4,10 +4,10 @@ module scc_tb;
 
   // cycle numbers that the block leaves open
   localparam int CORE_FIRST_EDGE = 133;
-  localparam int MGMT_READY_EDGE = 4;
+  localparam int MGMT_READY_EDGE = 5;
 
-  // a reset that falls inside a cycle leaves the transfer of that cycle before it
-  localparam int MGMT_GRACE_EDGES = 1;
+  // the mgmt reset reaches the port registers on the second edge after it falls
+  localparam int MGMT_GRACE_EDGES = 2;
 
   localparam int LATENCY_LIMIT = 112;
   localparam int CFG_TIMEOUT = 2000;

@@ -259,6 +259,140 @@
     $display("mgmt reset: first command word taken at edge %0d after release", edge_count);
   endtask
 
+  // the command word is offered until taken, with mgmt_rst_n left as it is
+  task automatic offer_word(input logic [31:0] word);
+    bit taken;
+    send_word(word, 1'b1, taken);
+    if (!taken)
+      fail($sformatf("command word %08h was not taken", word));
+  endtask
+
+  task automatic pulse_mgmt_reset(input int cycles);
+    mgmt_rst_n = 1'b0;
+    repeat (cycles) @(posedge mgmt_clk);
+    #(mgmt_period * 0.4);
+    mgmt_rst_n = 1'b1;
+  endtask
+
+  // qdr clears of one set since a mark, and the command that came with them
+  task automatic expect_clears(input logic [11:0] address, input int zeros_before, input int low, input int high,
+                               input string text);
+    int zeros;
+    zeros = zero_total[address] - zeros_before;
+    if (zeros < low || zeros > high)
+      fail($sformatf("%s: %0d zero writes of %03h, expected %0d to %0d", text, zeros, address, low, high));
+  endtask
+
+  // a mgmt reset that falls shortly after a core release, with a command waiting in the crossing. the
+  // command runs at most once, without a reply, and the next command gets its own reply.
+  task automatic mgmt_reset_after_core_release(input int gap, input int cycles, input bit clear_first,
+                                               input bit clear_next);
+    logic [11:0] first_set;
+    logic [11:0] next_set;
+    int first_zeros;
+    int next_zeros;
+
+    first_set = {3'd6, free_set(6, 256, 511)};
+    next_set = {3'd7, free_set(7, 256, 511)};
+    first_zeros = zero_total[first_set];
+    next_zeros = zero_total[next_set];
+
+    assert_core_reset();
+    repeat (RESET_HOLD) @(posedge core_clk);
+    rebase_to_qdr(1'b0);
+    either_cleared[first_set] = 1;
+    if (clear_first)
+      offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, first_set));
+    else
+      offer_word(command_word(CFG_ENABLE, next_tag, 8'd0, 12'h0ff));
+    next_tag++;
+    repeat (4) @(posedge core_clk);
+
+    // gap counts core edges from the first that samples core_rst_n high, and a negative gap lets the
+    // resets overlap
+    if (gap < 0) begin
+      @(posedge core_clk);
+      #0.3;
+      mgmt_rst_n = 1'b0;
+      repeat (-gap) @(posedge core_clk);
+      release_core();
+      @(posedge mgmt_clk);
+      #(mgmt_period * 0.4);
+      pulse_mgmt_reset(cycles);
+    end else begin
+      release_core();
+      repeat (gap + 1) @(posedge core_clk);
+      #0.3;
+      pulse_mgmt_reset(cycles);
+    end
+
+    if (clear_next) begin
+      clear_set(next_set);
+      expect_clears(next_set, next_zeros, 1, 1, "clear after a mgmt reset behind a core release");
+    end else
+      check_status(2);
+    wait_quiet();
+    expect_clears(first_set, first_zeros, 0, 1, "clear cut by a mgmt reset behind a core release");
+    if (clear_first)
+      $display("mgmt reset %0d core edges after a core release, %0d cycles: the cut clear ran %0d times", gap, cycles,
+               zero_total[first_set] - first_zeros);
+  endtask
+
+  // a clear taken on edge T, with the first edge under mgmt reset T + offset. it runs once, without a reply.
+  task automatic mgmt_reset_after_take(input int offset, input int cycles);
+    logic [11:0] address;
+    int zeros;
+    address = {3'd6, free_set(6, 256, 511)};
+    zeros = zero_total[address];
+    offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, address));
+    next_tag++;
+    expected[address] = '0;
+    if (offset > 1) begin
+      repeat (offset - 1) @(posedge mgmt_clk);
+      #(mgmt_period * 0.4);
+    end
+    pulse_mgmt_reset(cycles);
+    check_status(2);
+    wait_quiet();
+    expect_clears(address, zeros, 1, 1, $sformatf("clear taken %0d edges before a mgmt reset", offset));
+  endtask
+
+  // a mgmt reset catches a clear while the crossing still holds a clear cut by an earlier one, which waits for
+  // the end of a core initialization. both run once, without a reply.
+  task automatic mgmt_reset_behind_cut(input int cycles);
+    logic [11:0] first_set;
+    logic [11:0] next_set;
+    int first_zeros;
+    int next_zeros;
+    first_set = {3'd6, free_set(6, 256, 511)};
+    next_set = {3'd7, free_set(7, 256, 511)};
+    first_zeros = zero_total[first_set];
+    next_zeros = zero_total[next_set];
+
+    assert_core_reset();
+    repeat (RESET_HOLD) @(posedge core_clk);
+    rebase_to_qdr(1'b0);
+    release_core();
+    expected[first_set] = '0;
+    expected[next_set] = '0;
+    repeat (30) @(posedge core_clk);
+    offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, first_set));
+    next_tag++;
+    @(posedge mgmt_clk);
+    #(mgmt_period * 0.4);
+    pulse_mgmt_reset(cycles);
+    offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, next_set));
+    next_tag++;
+    if (core_edges - core_release >= CORE_FIRST_EDGE)
+      fail("the core had ended initialization before the second clear was taken, so the case was not built");
+    #(mgmt_period * 0.2);
+    pulse_mgmt_reset(cycles);
+    check_status(2);
+    wait_quiet();
+    expect_clears(first_set, first_zeros, 1, 1, "clear cut by a first mgmt reset");
+    expect_clears(next_set, next_zeros, 1, 1, "clear waiting behind a cut clear at a second mgmt reset");
+  endtask
+
   task automatic test_mgmt_reset();
     logic [11:0] named [3];
     logic [31:0] words [$];
@@ -338,6 +472,16 @@
     wait_scripts();
     check_read(named[2]);
     set_enable(8'hff);
+
+    // commands between their take and the core, without traffic
+    for (int offset = 1; offset <= 4; offset++)
+      mgmt_reset_after_take(offset, 1 + $urandom_range(3));
+    mgmt_reset_behind_cut(1);
+    mgmt_reset_behind_cut(3);
+    for (int gap = -2; gap <= 10; gap++) begin
+      mgmt_reset_after_core_release(gap, 1 + $urandom_range(19), 1'b0, 1'b0);
+      mgmt_reset_after_core_release(gap, 1 + $urandom_range(19), 1'b1, 1'b1);
+    end
   endtask
 
   // clear, enable, partial read and malformed packets

@@ -5,8 +5,8 @@ module scc_top_x_tb;
   import scc_pkg::*;
 
   // checks start on the first edge after each release. the synchronizers assert at once, so a control
-  // register is reset on the second edge of the reset (core) or the first (mgmt), and the resets are held
-  // for 6 mgmt cycles (about 21 core cycles)
+  // register is reset on the second edge of the reset in either domain, and the resets are held for 6 mgmt
+  // cycles (about 21 core cycles)
   localparam int SETTLE_EDGES = 0;
   localparam int IDLE_CYCLES = 400;
   localparam int EVENT_CYCLES = 300;
