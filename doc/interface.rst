@@ -330,11 +330,13 @@ A response whose command was not finished is sent after initialization ends, wit
 
 A mgmt reset alone:
 
-- aborts the packet being received and the response being sent, and holds ``cfg_in_ready`` and ``cfg_out_valid`` low. Either may still be high on the first edge after ``mgmt_rst_n`` falls, and a word that meets ready on that edge belongs to the aborted packet or response;
+- aborts the packet being received and the response being sent, and holds ``cfg_in_ready`` and ``cfg_out_valid`` low. Either may still be high on the first two edges after ``mgmt_rst_n`` falls, and a word that meets ready on those edges belongs to the aborted packet or response;
 - leaves counting, flushing and the enable mask running as before;
-- lets a command already passed to the core finish there. Its response is discarded and not sent after the reset.
+- runs once every command whose last word was taken before ``mgmt_rst_n`` fell, whether or not it had reached the core. Its response is discarded and not sent after the reset. A mgmt reset that falls less than about two ``mgmt_clk`` cycles after ``core_rst_n`` rises is taken as overlapping the core reset.
 
-After either reset ends, the first access is taken. Counting edges from the first ``core_clk`` edge that samples ``core_rst_n`` high as edge 1, events sampled on edge 132 or earlier are dropped and the event sampled on edge 133 is counted. Counting edges from the first ``mgmt_clk`` edge that samples ``mgmt_rst_n`` high as edge 1, ``cfg_in_ready`` rises after edge 3, and a word offered from then on is taken on edge 4. A synchronizer can add one edge to either figure in silicon.
+With both resets asserted at once, as at power-up, no response is sent for a command taken before them, and a command that has not finished runs at most once.
+
+After either reset ends, the first access is taken. Counting edges from the first ``core_clk`` edge that samples ``core_rst_n`` high as edge 1, events sampled on edge 132 or earlier are dropped and the event sampled on edge 133 is counted. Counting edges from the first ``mgmt_clk`` edge that samples ``mgmt_rst_n`` high as edge 1, ``cfg_in_ready`` rises after edge 4, and a word offered from then on is taken on edge 5. A command taken before the reset that has not yet reached the crossing's request keeps ``cfg_in_ready`` low until it has, which takes longer only when the crossing still holds a command cut by an earlier mgmt reset. A synchronizer can add one edge to either figure in silicon.
 
 .. list-table:: Response time, in ``mgmt_clk`` cycles from the edge that takes the command word to the first edge that shows the header, without a core reset
    :header-rows: 1

@@ -61,7 +61,7 @@ In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. There is one chai
 Resets
 ------
 
-``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each enters its own domain through a ``scc_reset_sync``, which asserts at once and releases on the second clock edge. Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchronized core reset is registered once more for the top's own logic and once beside each partition, and each partition registers it again at its pins, so a partition leaves reset one cycle after the top.
+``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each enters its own domain through a ``scc_reset_sync``, which asserts at once and releases on the second clock edge. Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchronized core reset is registered once more for the top's own logic and once beside each partition, and each partition registers it again at its pins, so a partition leaves reset one cycle after the top. The synchronized mgmt reset is registered once more as well, so that every ``mgmt_clk`` register takes it on the same edge, because the synchronizer's output falls at any time.
 
 A core reset alone (``core_rst_n`` low, ``mgmt_rst_n`` high) acts as follows.
 
@@ -72,15 +72,17 @@ A core reset alone (``core_rst_n`` low, ``mgmt_rst_n`` high) acts as follows.
 - No QDR request is made until the partition of the frame has ended initialization. Initialization takes 128 cycles after release, and the longest read returns its beat 1 at most 113 cycles after its request (see `QDR controller`_), so all read data of requests made before the reset arrives while the read-data tracker, reset to no outstanding read, still discards it.
 - The QDR contents are not touched.
 - A configuration command keeps its request up on the mgmt side until the core acknowledges it. A command that the core had not finished, whether still in the crossing or already in ``scc_cfg_exec`` and the write-back engine, is lost in the core domain and taken again from the crossing after the reset. It runs from the start once every partition has ended initialization and returns its one reply. A clear can therefore make a second QDR read, but the first gets no write.
-- A command that had finished keeps its acknowledge and reply data through the reset while the mgmt side is out of reset. It is not run again, and its reply is sent with the data of the finished run. A command that ends in the first cycle of the reset, before the reset has reached ``scc_cfg_exec``, is acknowledged as well, because a clear whose zero write has started must not write it again.
+- A command that had finished keeps its acknowledge and reply data through the reset while its request is up. It is not run again, and its reply is sent with the data of the finished run. A command that ends in the first cycle of the reset, before the reset has reached ``scc_cfg_exec``, is acknowledged as well, because a clear whose zero write has started must not write it again.
 
 A mgmt reset alone (``mgmt_rst_n`` low, ``core_rst_n`` high) acts as follows.
 
-- The packet being received and the response being sent are abandoned, and ``cfg_in_ready`` and ``cfg_out_valid`` are held low. Either can still be high on the first edge after ``mgmt_rst_n`` falls, because it is a register that the synchronized reset clears on that edge. A word that meets ready on that edge belongs to the abandoned packet or response.
+- The packet being received and the response being sent are abandoned, and ``cfg_in_ready`` and ``cfg_out_valid`` are held low. Either can still be high on the first two edges after ``mgmt_rst_n`` falls, because the reset reaches them through the synchronizer and the reset register. A word that meets ready on those edges belongs to the abandoned packet or response, and a command that it completes is not run.
 - Counting, flushing and the enable mask run on, because they are in the core domain.
 - While the core is out of reset, the crossing's request and its command data are held through the mgmt reset until the core acknowledges them, and the request is marked for discarding. The core runs the command once, and its reply is dropped instead of being sent after the reset. A packet taken after the reset is passed to the core only when that exchange has finished.
+- A command whose word was taken before the reset but whose request was not yet raised is held in the crossing and raised, marked for discarding, as soon as the crossing is free. This can take a whole initialization when the crossing still holds a command cut by an earlier mgmt reset. The parser keeps the held command's data and takes no word until the request is raised.
+- The crossing sees the core out of reset about two ``mgmt_clk`` cycles after ``core_rst_n`` rises. A mgmt reset that begins earlier acts as if both resets overlapped, and a command waiting in the crossing is dropped without running.
 
-The first event counted after a core reset is the one sampled at the port on the 133rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The count is two synchronizer edges, the distribution register, the partition's pin register, 128 initialization rows and the one-cycle opening after ``init_done``. After a mgmt reset, ``cfg_in_ready`` rises on the third rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises, so a word offered from the release is taken on the fourth. The port-level outcome of each reset is part of the contract in the Interface chapter, section Resets.
+The first event counted after a core reset is the one sampled at the port on the 133rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The count is two synchronizer edges, the distribution register, the partition's pin register, 128 initialization rows and the one-cycle opening after ``init_done``. After a mgmt reset, ``cfg_in_ready`` rises on the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises, so a word offered from the release is taken on the fifth, unless a command is still held. The port-level outcome of each reset is part of the contract in the Interface chapter, section Resets.
 
 Ports
 -----
@@ -366,7 +368,7 @@ The delay line is sized from the shortest latency. A read of 4 cycles puts the m
 Configuration and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On ``mgmt_clk``, ``scc_cfg_parser`` takes one single-word packet at a time and checks its opcode and length, and ``scc_cfg_responder`` builds the reply. A packet with a bad opcode or length is answered at once with a header alone, and a packet longer than one word gets the length status whatever its opcode. A valid command is passed to the core through ``scc_cfg_crossing``, a request and acknowledge handshake with a two-flop ``scc_sync`` each way. The command data is held stable while the request is up, and the reply data is held in a core register that changes only when the next command ends. Each side also passes a synchronized "out of reset" flag to the other. While the core is out of reset, the mgmt side holds a raised request and its data through a mgmt reset, and while the mgmt side is out of reset, the core side holds a raised acknowledge through a core reset. The reply data register has no reset (see `Resets`_).
+On ``mgmt_clk``, ``scc_cfg_parser`` takes one single-word packet at a time and checks its opcode and length, and ``scc_cfg_responder`` builds the reply. A packet with a bad opcode or length is answered at once with a header alone, and a packet longer than one word gets the length status whatever its opcode. A valid command is passed to the core through ``scc_cfg_crossing``, a request and acknowledge handshake with a two-flop ``scc_sync`` each way. The command data is held stable while the request is up, and the reply data is held in a core register that changes only when the next command ends. The core passes a synchronized "out of reset" flag (``core_alive``) to the mgmt side, which registers it once (``core_seen``) and returns it through a second ``scc_sync``. The core takes a request only while that echo is high. A mgmt reset drops the request while the mgmt side sees the core in reset, and the echo keeps the core from taking a request that can still be dropped. It leaves one ``mgmt_clk`` edge after the flag, so that a request dropped on the flag's last low edge has reached the core first. After a core reset the flag stays low until the echo has fallen, so a short reset cannot leave an echo from before it. While the core is seen out of reset, the mgmt side holds a raised request, or a command held between its take and its request, through a mgmt reset. The core side holds a raised acknowledge through a core reset for as long as the request is up. The reply data register has no reset (see `Resets`_).
 
 On ``core_clk``, ``scc_cfg_exec`` starts a command only when every partition has ended initialization. It answers ``CFG_ENABLE`` and ``CFG_STATUS`` itself, and hands ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT`` to the write-back engine as a partition command for a frame of the addressed partition (see `Write-back engine`_). A clear also allocates a pending-list entry, so its QDR copy is read and then written with zero, in order with the flushes. A clear completes when its beat 1 goes out, a partial read when its partial returns, and an injection when its command is sent.
 
