@@ -393,6 +393,43 @@
     expect_clears(next_set, next_zeros, 1, 1, "clear waiting behind a cut clear at a second mgmt reset");
   endtask
 
+  // a clear cut by a mgmt reset finishes near the mgmt release, with a core reset just behind the release.
+  // the read latency is fixed, so the offset from the clear's qdr read places the reset around its write.
+  // the finished clear must not run again after initialization.
+  task automatic core_reset_after_mgmt_release(input int offset);
+    logic [11:0] address;
+    int zeros;
+    int waited;
+    address = {3'd6, free_set(6, 256, 511)};
+    zeros = zero_total[address];
+    expected[address] = '0;
+    offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, address));
+    next_tag++;
+    repeat (3) @(posedge mgmt_clk);
+    #(mgmt_period * 0.4);
+    mgmt_rst_n = 1'b0;
+    waited = 0;
+    while (!(qdr_rd_valid && qdr_rd_addr == address) && waited < DRAIN_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= DRAIN_TIMEOUT)
+      fail($sformatf("clear of %03h cut by a mgmt reset made no qdr read", address));
+    repeat (offset) @(posedge core_clk);
+    #0.3;
+    mgmt_rst_n = 1'b1;
+    @(posedge core_clk);
+    #0.3;
+    assert_core_reset();
+    repeat (RESET_HOLD) @(posedge core_clk);
+    rebase_to_qdr(1'b0);
+    release_core();
+    check_status(2);
+    wait_quiet();
+    expect_clears(address, zeros, 1, 1, $sformatf("clear with a core reset %0d cycles after its read, behind a mgmt release",
+                                                   offset));
+  endtask
+
   task automatic test_mgmt_reset();
     logic [11:0] named [3];
     logic [31:0] words [$];
@@ -478,6 +515,12 @@
       mgmt_reset_after_take(offset, 1 + $urandom_range(3));
     mgmt_reset_behind_cut(1);
     mgmt_reset_behind_cut(3);
+    latency_min = 7'd20;
+    latency_max = 7'd20;
+    for (int offset = 16; offset <= 28; offset++)
+      core_reset_after_mgmt_release(offset);
+    latency_min = 7'd4;
+    latency_max = 7'(LATENCY_LIMIT);
     for (int gap = -2; gap <= 10; gap++) begin
       mgmt_reset_after_core_release(gap, 1 + $urandom_range(19), 1'b0, 1'b0);
       mgmt_reset_after_core_release(gap, 1 + $urandom_range(19), 1'b1, 1'b1);
