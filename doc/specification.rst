@@ -80,7 +80,7 @@ A mgmt reset alone (``mgmt_rst_n`` low, ``core_rst_n`` high) acts as follows.
 - Counting, flushing and the enable mask run on, because they are in the core domain.
 - While the core is out of reset, the crossing's request and its command data are held through the mgmt reset until the core acknowledges them, and the request is marked for discarding. The core runs the command once, and its reply is dropped instead of being sent after the reset. A packet taken after the reset is passed to the core only when that exchange has finished.
 - A command whose word was taken before the reset but whose request was not yet raised is held in the crossing and raised, marked for discarding, as soon as the crossing is free. This can take a whole initialization when the crossing still holds a command cut by an earlier mgmt reset. The parser keeps the held command's data and takes no word until the request is raised.
-- The crossing sees the core out of reset about two ``mgmt_clk`` cycles after ``core_rst_n`` rises. A mgmt reset that begins earlier acts as if both resets overlapped, and a command waiting in the crossing is dropped without running.
+- The crossing sees the core out of reset about two ``mgmt_clk`` cycles after ``core_rst_n`` rises, and the mgmt registers leave reset on the fourth ``mgmt_clk`` edge after ``mgmt_rst_n`` rises. A reset that begins within about two ``mgmt_clk`` cycles of the other's release therefore acts as if both resets overlapped. A command waiting in the crossing can then be dropped without running, and no command runs twice.
 
 The first event counted after a core reset is the one sampled at the port on the 133rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The count is two synchronizer edges, the distribution register, the partition's pin register, 128 initialization rows and the one-cycle opening after ``init_done``. After a mgmt reset, ``cfg_in_ready`` rises on the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises, so a word offered from the release is taken on the fifth, unless a command is still held. The port-level outcome of each reset is part of the contract in the Interface chapter, section Resets.
 
@@ -368,7 +368,7 @@ The delay line is sized from the shortest latency. A read of 4 cycles puts the m
 Configuration and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On ``mgmt_clk``, ``scc_cfg_parser`` takes one single-word packet at a time and checks its opcode and length, and ``scc_cfg_responder`` builds the reply. A packet with a bad opcode or length is answered at once with a header alone, and a packet longer than one word gets the length status whatever its opcode. A valid command is passed to the core through ``scc_cfg_crossing``, a request and acknowledge handshake with a two-flop ``scc_sync`` each way. The command data is held stable while the request is up, and the reply data is held in a core register that changes only when the next command ends. The core passes a synchronized "out of reset" flag (``core_alive``) to the mgmt side, which registers it once (``core_seen``) and returns it through a second ``scc_sync``. The core takes a request only while that echo is high. A mgmt reset drops the request while the mgmt side sees the core in reset, and the echo keeps the core from taking a request that can still be dropped. It leaves one ``mgmt_clk`` edge after the flag, so that a request dropped on the flag's last low edge has reached the core first. After a core reset the flag stays low until the echo has fallen, so a short reset cannot leave an echo from before it. While the core is seen out of reset, the mgmt side holds a raised request, or a command held between its take and its request, through a mgmt reset. The core side holds a raised acknowledge through a core reset for as long as the request is up. The reply data register has no reset (see `Resets`_).
+On ``mgmt_clk``, ``scc_cfg_parser`` takes one single-word packet at a time and checks its opcode and length, and ``scc_cfg_responder`` builds the reply. A packet with a bad opcode or length is answered at once with a header alone, and a packet longer than one word gets the length status whatever its opcode. A valid command is passed to the core through ``scc_cfg_crossing``, a request and acknowledge handshake with a two-flop ``scc_sync`` each way. The command data is held stable while the request is up, and the reply data is held in a core register that changes only when the next command ends. The core passes a synchronized "out of reset" flag (``core_alive``) to the mgmt side, which registers it once (``core_seen``) and returns it through a second ``scc_sync``. The core takes a request only while its flag and that echo are both high. A mgmt reset drops the request while the mgmt side sees the core in reset, and the echo keeps the core from taking a request that can still be dropped. It leaves one ``mgmt_clk`` edge after the flag, so that a request dropped on the flag's last low edge has reached the core first. After a core reset the flag stays low until the echo has fallen, so a short reset cannot leave an echo from before it. While the core is seen out of reset, the mgmt side holds a raised request, or a command held between its take and its request, through a mgmt reset. The core side holds a raised acknowledge through a core reset for as long as the request is up. The reply data register has no reset (see `Resets`_).
 
 On ``core_clk``, ``scc_cfg_exec`` starts a command only when every partition has ended initialization. It answers ``CFG_ENABLE`` and ``CFG_STATUS`` itself, and hands ``CFG_CLEAR``, ``CFG_READ`` and ``CFG_INJECT`` to the write-back engine as a partition command for a frame of the addressed partition (see `Write-back engine`_). A clear also allocates a pending-list entry, so its QDR copy is read and then written with zero, in order with the flushes. A clear completes when its beat 1 goes out, a partial read when its partial returns, and an injection when its command is sent.
 

@@ -44,12 +44,11 @@ module scc_cfg_crossing
   logic                  capture;
 
   // core out of reset, as each side sees it. the core takes a request only
-  // once the mgmt side has seen it out of reset, because a mgmt reset drops
-  // a request while it sees the core in reset. the echo starts one mgmt edge
-  // after the flag, so that a request dropped on the flag's last low edge
-  // has left request_core before the echo arrives. after a core reset,
-  // core_alive stays low until the echo has fallen, so that a short reset
-  // leaves no echo from before it.
+  // while its flag and the echo from the mgmt side are high, because a mgmt
+  // reset drops a request while it sees the core in reset. the echo leaves
+  // one mgmt edge after the flag, so that a request dropped on the flag's
+  // last low edge reaches the core first. after a core reset the flag stays
+  // low until the echo has fallen, so that no echo from before it remains.
   always_ff @(posedge core_clk) begin
     core_alive <= core_rst_n && (core_alive || !core_seen_core);
   end
@@ -120,7 +119,7 @@ module scc_cfg_crossing
   assign reply = mgmt_rst_n && request && acknowledge_mgmt && !discard;
 
   // core side. the request data is stable while the request is up
-  assign capture = core_rst_n && core_seen_core && request_core && !acknowledge && !cmd_valid;
+  assign capture = core_rst_n && core_alive && core_seen_core && request_core && !acknowledge && !cmd_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -395,7 +395,8 @@
 
   // a clear cut by a mgmt reset finishes near the mgmt release, with a core reset just behind the release.
   // the read latency is fixed, so the offset from the clear's qdr read places the reset around its write.
-  // the finished clear must not run again after initialization.
+  // the mgmt registers are still in reset when the core reset arrives, so the resets overlap and the clear
+  // runs at most once. a finished clear must not run again after initialization.
   task automatic core_reset_after_mgmt_release(input int offset);
     logic [11:0] address;
     int zeros;
@@ -426,8 +427,40 @@
     release_core();
     check_status(2);
     wait_quiet();
-    expect_clears(address, zeros, 1, 1, $sformatf("clear with a core reset %0d cycles after its read, behind a mgmt release",
+    expect_clears(address, zeros, 0, 1, $sformatf("clear with a core reset %0d cycles after its read, behind a mgmt release",
                                                    offset));
+    $display("core reset %0d cycles after the qdr read of a clear, behind a mgmt release: the clear ran %0d times", offset,
+             zero_total[address] - zeros);
+  endtask
+
+  // a short core reset inside a mgmt reset, while a clear is in the core. the resets overlap, so the clear
+  // runs at most once, and the next command must still get its own reply.
+  task automatic short_core_reset_in_mgmt_reset(input int cycles);
+    logic [11:0] address;
+    int zeros;
+    address = {3'd6, free_set(6, 256, 511)};
+    zeros = zero_total[address];
+    either_cleared[address] = 1;
+    offer_word(command_word(CFG_CLEAR, next_tag, 8'd0, address));
+    next_tag++;
+    repeat (3) @(posedge mgmt_clk);
+    #(mgmt_period * 0.4);
+    mgmt_rst_n = 1'b0;
+    repeat (2) @(posedge mgmt_clk);
+    @(posedge core_clk);
+    #0.3;
+    assert_core_reset();
+    repeat (cycles) @(posedge core_clk);
+    rebase_to_qdr(1'b0);
+    either_cleared[address] = 1;
+    release_core();
+    repeat (8) @(posedge mgmt_clk);
+    #(mgmt_period * 0.4);
+    mgmt_rst_n = 1'b1;
+    check_status(2);
+    wait_quiet();
+    expect_clears(address, zeros, 0, 1, $sformatf("clear caught by a core reset of %0d cycles inside a mgmt reset", cycles));
+    $display("core reset of %0d cycles inside a mgmt reset: the clear ran %0d times", cycles, zero_total[address] - zeros);
   endtask
 
   task automatic test_mgmt_reset();
@@ -515,6 +548,8 @@
       mgmt_reset_after_take(offset, 1 + $urandom_range(3));
     mgmt_reset_behind_cut(1);
     mgmt_reset_behind_cut(3);
+    for (int cycles = 1; cycles <= 12; cycles++)
+      short_core_reset_in_mgmt_reset(cycles);
     latency_min = 7'd20;
     latency_max = 7'd20;
     for (int offset = 16; offset <= 28; offset++)
