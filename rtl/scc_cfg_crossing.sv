@@ -106,7 +106,7 @@ module scc_cfg_crossing
     end
   end
 
-  // the sender keeps the command of a held request unchanged
+  // request data. the parser keeps a held command unchanged until its load
   always_ff @(posedge mgmt_clk) begin
     if (load) begin
       request_opcode <= send_opcode;
