@@ -24,6 +24,8 @@ module scc_cfg_crossing
   input  logic [PARTIAL_W-1:0]  result
 );
 
+  logic                  core_up;
+  logic                  core_up_mgmt;
   logic                  core_alive;
   logic                  core_alive_mgmt;
   logic                  core_seen;
@@ -38,6 +40,8 @@ module scc_cfg_crossing
   logic                  request_core;
   logic                  free;
   logic                  load;
+  logic [3:0]            reset_age;
+  logic                  drop;
 
   logic                  acknowledge;
   logic                  acknowledge_mgmt;
@@ -85,17 +89,43 @@ module scc_cfg_crossing
   // its take and its request, and goes out as soon as the crossing is free.
   // a mgmt reset keeps a raised request, a held command and their data
   // until the core acknowledges them, and marks the reply for discarding.
-  // all of it is kept only while the core is seen out of reset, so that a
-  // power-up with both resets asserted leaves no unknown request behind.
   assign free = !request && !acknowledge_mgmt;
   assign idle = free && !held;
   assign load = free && (held || send);
 
+  // overlapping resets drop the request, so that a power-up with both
+  // resets asserted leaves no unknown request behind. the core's reset
+  // reaches core_up_mgmt about three mgmt cycles late, so it is judged
+  // only from the fifth edge of a mgmt reset: a core reset seen then was
+  // still asserted after the mgmt reset began. a core released just before
+  // the mgmt reset is seen out of reset by then, and its command is kept.
+  // core_alive_mgmt, which stays low longer after a short core reset,
+  // must be low too, so that the core cannot take the dropped request.
+  always_ff @(posedge core_clk) begin
+    core_up <= core_rst_n;
+  end
+
+  scc_sync u_core_up_sync (
+    .clk(mgmt_clk),
+    .d(core_up),
+    .q(core_up_mgmt)
+  );
+
+  always_ff @(posedge mgmt_clk) begin
+    if (mgmt_rst_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[2:0], 1'b1};
+    end
+  end
+
+  assign drop = reset_age[3] && !core_up_mgmt && !core_alive_mgmt;
+
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
-      request <= core_alive_mgmt && ((request && !acknowledge_mgmt) || load);
-      discard <= core_alive_mgmt && ((request && !acknowledge_mgmt) || load);
-      held <= core_alive_mgmt && !free && (held || send);
+      request <= !drop && ((request && !acknowledge_mgmt) || load);
+      discard <= !drop && ((request && !acknowledge_mgmt) || load);
+      held <= !drop && !free && (held || send);
     end else if (request && acknowledge_mgmt) begin
       request <= 1'b0;
       discard <= 1'b0;

@@ -64,8 +64,8 @@ output_ns = [0.0, 1.6]
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request", "u_crossing.acknowledge", "u_crossing.core_alive", "u_crossing.core_seen"]
-reason = "the configuration handshake: request and acknowledge are four-phase levels, the core's alive flag and its echo from the mgmt side are levels that change only around a core reset, each through a two-flop synchroniser"
+from = ["u_crossing.request", "u_crossing.acknowledge", "u_crossing.core_up", "u_crossing.core_alive", "u_crossing.core_seen"]
+reason = "the configuration handshake: request and acknowledge are four-phase levels, the core's reset flag, its alive flag and the alive flag's echo from the mgmt side are levels that change only around a core reset, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

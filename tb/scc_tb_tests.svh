@@ -332,7 +332,9 @@
     end else
       check_status(2);
     wait_quiet();
-    expect_clears(first_set, first_zeros, 0, 1, "clear cut by a mgmt reset behind a core release");
+    // resets asserted alone keep the waiting command, overlapping ones may drop it
+    expect_clears(first_set, first_zeros, (clear_first && gap >= 0) ? 1 : 0, clear_first ? 1 : 0,
+                  "clear cut by a mgmt reset behind a core release");
     if (clear_first)
       $display("mgmt reset %0d core edges after a core release, %0d cycles: the cut clear ran %0d times", gap, cycles,
                zero_total[first_set] - first_zeros);
