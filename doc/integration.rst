@@ -226,7 +226,7 @@ At power-up both resets are asserted together for at least four cycles of the sl
      - The packet being received and the response being sent are abandoned. ``cfg_in_ready`` and ``cfg_out_valid`` can still be high on the first two edges after ``mgmt_rst_n`` falls and are low from then on. Counting and flushing run on.
      - ``cfg_in_ready`` rises after edge 4, and a word offered from then on is taken on edge 5. A command caught between its take and the crossing keeps it low until the crossing takes the command.
 
-A configuration command caught by a reset asserted alone is neither lost nor repeated. A reset that begins less than about two ``mgmt_clk`` cycles after the other reset rises counts as overlapping it, and overlapping resets can drop a command that has not finished. The Interface chapter, section Resets, gives the outcome for each state of the command. A QDR controller that is reset together with the block must still take the beat 1 of a burst that has already started.
+A configuration command caught by a reset asserted alone is neither lost nor repeated. A core reset that begins less than about two ``mgmt_clk`` cycles after ``mgmt_rst_n`` rises counts as overlapping it, and overlapping resets can drop a command that has not finished. The Interface chapter, section Resets, gives the outcome for each state of the command. A QDR controller that is reset together with the block must still take the beat 1 of a burst that has already started.
 
 QDR controller
 --------------

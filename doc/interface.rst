@@ -332,7 +332,7 @@ A mgmt reset alone:
 
 - aborts the packet being received and the response being sent, and holds ``cfg_in_ready`` and ``cfg_out_valid`` low. Either may still be high on the first two edges after ``mgmt_rst_n`` falls, and a word that meets ready on those edges belongs to the aborted packet or response;
 - leaves counting, flushing and the enable mask running as before;
-- runs once every command whose last word was taken before ``mgmt_rst_n`` fell, whether or not it had reached the core. Its response is discarded and not sent after the reset. A reset that falls less than about two ``mgmt_clk`` cycles after the other reset rises is taken as overlapping it.
+- runs once every command whose last word was taken before ``mgmt_rst_n`` fell, whether or not it had reached the core. Its response is discarded and not sent after the reset. A core reset that falls less than about two ``mgmt_clk`` cycles after ``mgmt_rst_n`` rises is taken as overlapping it.
 
 The resets may overlap. A command caught by both runs at most once and gets no response, and later commands are handled normally.
 

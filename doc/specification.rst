@@ -80,7 +80,7 @@ A mgmt reset alone (``mgmt_rst_n`` low, ``core_rst_n`` high) acts as follows.
 - Counting, flushing and the enable mask run on, because they are in the core domain.
 - While the core is out of reset, the crossing's request and its command data are held through the mgmt reset until the core acknowledges them, and the request is marked for discarding. The core runs the command once, and its reply is dropped instead of being sent after the reset. A packet taken after the reset is passed to the core only when that exchange has finished.
 - A command whose word was taken before the reset but whose request was not yet raised is held in the crossing and raised, marked for discarding, as soon as the crossing is free. This can take a whole initialization when the crossing still holds a command cut by an earlier mgmt reset. The parser keeps the held command's data and takes no word until the request is raised.
-- The crossing sees the core out of reset about two ``mgmt_clk`` cycles after ``core_rst_n`` rises, and the mgmt registers leave reset on the fourth ``mgmt_clk`` edge after ``mgmt_rst_n`` rises. A reset that begins within about two ``mgmt_clk`` cycles of the other's release therefore acts as if both resets overlapped. A command waiting in the crossing can then be dropped without running, and no command runs twice.
+- The crossing drops its request, a held command and their data only when it sees the core in reset on the fifth or a later edge of the mgmt reset. The core's reset reaches the mgmt side about three ``mgmt_clk`` cycles late, so a core reset seen then was still asserted after the mgmt reset began, and a mgmt reset that begins just after a core release keeps the waiting command, which runs once. The mgmt registers leave reset on the fourth ``mgmt_clk`` edge after ``mgmt_rst_n`` rises, so a core reset that begins within about two ``mgmt_clk`` cycles of that release acts as if both resets overlapped. A command waiting in the crossing can then be dropped without running, and no command runs twice.
 
 The first event counted after a core reset is the one sampled at the port on the 133rd rising edge of ``core_clk`` after ``core_rst_n`` rises. The count is two synchronizer edges, the distribution register, the partition's pin register, 128 initialization rows and the one-cycle opening after ``init_done``. After a mgmt reset, ``cfg_in_ready`` rises on the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises, so a word offered from the release is taken on the fifth, unless a command is still held. The port-level outcome of each reset is part of the contract in the Interface chapter, section Resets.
 
