@@ -970,16 +970,6 @@
     power_up();
     order_begin();
 
-    // largest-counter-first rounds. Seed 86 reaches, in the first round, a nomination that waits behind stale
-    // summary bits of the classes below the pair when the scan leaves them.
-    void'($urandom(plusarg_int("lcf_seed", 86)));
-    fork
-      lcf_rounds(0, 1, plusarg_int("lcf_cycles", 12000));
-      lcf_rounds(1, 4, plusarg_int("lcf_cycles", 12000));
-    join
-    stop_scripts();
-    drain_order();
-
     for (int round = 0; round < plusarg_int("rounds", 2); round++) begin
       for (int pipe = 0; pipe < 2; pipe++)
         spread_classes(pipe, round);
@@ -1019,5 +1009,15 @@
       scan_order(0, plusarg_int("episodes", 16));
       scan_order(1, plusarg_int("episodes", 16));
     join
+
+    // largest-counter-first rounds. Seed 235 reaches a nomination that waits behind stale summary bits of the
+    // classes below the pair when the scan leaves them.
+    void'($urandom(plusarg_int("lcf_seed", 235)));
+    fork
+      lcf_rounds(0, 1, plusarg_int("lcf_cycles", 12000));
+      lcf_rounds(1, 4, plusarg_int("lcf_cycles", 12000));
+    join
+    stop_scripts();
+    drain_order();
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
