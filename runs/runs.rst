@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `both levels rebuilt on the repaired crossing and flush scheduler <2026-12-23-crossing-scheduler-rebuild.rst>`_
+     - partition
+     - rebuild from synthesis through the ECO, sign-off and measurements; SIGNOFF FAIL on mutants (22 of 30, 13 of 20) and the recorded figures; utilization 57.3% final (fails)
+     - +150.7 ps
+     - 0
+     - +20.8 ps
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - cell area 1,792.1 um2, 11,642 cells after synthesis
+   * - `both levels rebuilt on the repaired crossing and flush scheduler <2026-12-23-crossing-scheduler-rebuild.rst>`_
+     - top
+     - rebuild from synthesis on the rebuilt partition through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on setup, port skew, clock slew at TT and scan-enable slew; stage margin fails (33.0 ps)
+     - −52.7 ps after the threshold ECO (−52.7 ps before it, flow report)
+     - −892.4 ps (sign-off, 44 endpoints)
+     - +8.3 ps at FF against the views, +9.0 ps in flat timing
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - utilization 58.9% final
    * - `top with input-limited partition views and late port registers <2026-12-23-scc_top-input-limit.rst>`_
      - top
      - rebuild from synthesis on release 1.5's partition through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on clock slew at TT (60.328 ps against 60, one pin) and the stale port-skew pending row; port skew 33.1 ps (passes); flat setup at SS +17.3 ps (passes); stage margin passes

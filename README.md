@@ -6,29 +6,31 @@ Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green
 
 The routed top of release 1.5: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.5, made from commit `77c2657`. Both levels are signed off (SIGNOFF PASS); the project's own measurements still miss three targets.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
+**Release 1.5, made from commit `77c2657`, was signed off at both levels (SIGNOFF PASS); the RTL has changed since, and the current RTL is not signed off.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
 
-**Since release 1.5** the fast partition view carries the early arrival on its clocked outputs, the partition views hold each data input to 80 ps of transition and take its setup constraints there, the top's estimates read a layer table fitted on the top, flat timing reads one flat SPEF in which the nets across the partition pins keep their wire, and a port register far after the clock's mean gets a leaf of its own. The latest top rebuild with these changes ([run record](runs/2026-12-23-scc_top-input-limit.rst), on release 1.5's partition) passes port skew (33.1 ps against 55.6 ps), flat timing at SS and FF (setup +17.3 ps at SS, hold +3.2 ps at FF) and the stage margin, and its sign-off fails on the clock slew of one pin at TT (60.328 ps against 60); the top's RC correlation reads 16.29% largest. These runs are not releases; no `make signoff` has run on these changes.
+**The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan). The first layout of this RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst), not a `make signoff` run) passes the partition's layout and timing checks (setup +150.7 ps at SS, hold +20.8 ps at FF), but the partition misses its mutants bars (22 of 30 and 13 of 20 caught) and its utilization tolerance (57.3% final), and the top misses setup at SS (−52.7 ps on a path across the spine), port skew (63.8 ps), clock slew at TT (63.6 ps) and the slew limit of three scan-enable buffers. Each miss stands in `signoff/pending`. The figures in the table below are those of release 1.5 and of the top rebuilds of 2026-12-23 on the RTL before the repairs, except where a row names the rebuild on the repaired RTL.
+
+**Since release 1.5**, besides the RTL, the fast partition view carries the early arrival on its clocked outputs, the partition views hold each data input to 80 ps of transition and take its setup constraints there, the top's estimates read a layer table fitted on the top, flat timing reads one flat SPEF in which the nets across the partition pins keep their wire, and a port register far after the clock's mean gets a leaf of its own. The latest top rebuild with these changes ([run record](runs/2026-12-23-scc_top-input-limit.rst), on release 1.5's partition) passes port skew (33.1 ps against 55.6 ps), flat timing at SS and FF (setup +17.3 ps at SS, hold +3.2 ps at FF) and the stage margin, and its sign-off fails on the clock slew of one pin at TT (60.328 ps against 60); the top's RC correlation reads 16.29% largest. These runs are not releases; no `make signoff` has run on these changes, and they were made on the RTL before the repairs.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); on the repaired RTL partition +150.7 ps, top −52.7 ps after the threshold ECO (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`); on the repaired RTL partition 18.1%, top 13.6% | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; on the repaired RTL utilization 55.4% placed and 57.3% final (fails the project's tolerance of 3 points) | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis; 11,642 on the repaired RTL | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group) |
-| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV); on the repaired RTL partition 0.27%, top 1.70% | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions); on the repaired RTL partition 99.2% and 100%, top 99.4% and 99.7% (that run's sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -129,7 +131,7 @@ Every stage saves its database under `build/`, which is a link to a folder outsi
 
 ## RTL freeze
 
-The RTL is frozen from the commit that added this section. The last changes before it came from the second review of the plan (a command that ends in the first cycle of a core reset, and the scheduler's sweep of stale summary bits, see the Design review chapter). From now on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
+The RTL is frozen from the commit that added this section. The last changes before it came from the second review of the plan (a command that ends in the first cycle of a core reset, and the scheduler's sweep of stale summary bits, see the Design review chapter). From now on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it. After release 1.5 the configuration crossing (three defects at a mgmt reset) and the flush scheduler (stale summary bits that let a flush break the decision rule) were repaired in one pass, with a test for each that fails on the RTL before it; both levels are laid out again from synthesis, and no ECO or patch of the earlier layout is used.
 
 ## Closed and open items
 
@@ -140,6 +142,8 @@ Closed in release 1.4: `core_clk` port skew at the top (23.5 ps at SS against 55
 Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both levels.
 
 Open, each in `signoff/pending` with its figure and cause:
+
+- On the repaired RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)): the partition's mutants check (22 of 30 and 13 of 20 caught, under the bars of 26 and 14; the new survivors are in the scheduler's prune and sweep), the partition's final utilization (57.3% against 54% within 3 points), and at the top setup at SS (−52.7 ps, `u_writeback/response_part[1]` to the pending list's head, through nine wire buffers), `core_clk` port skew (63.8 ps), clock slew at TT (63.6 ps), the slew of three scan-enable buffer inputs (335 ps against 320) and the stage margin (33.0 ps). Neither level is signed off on this RTL.
 
 - The top's stage margin: 21.2 ps against 20 in releases 1.4 and 1.5, caused by the partition-fitted layer table (the top's M4 and M6 wires extract 12% and 29% higher, [release 1.5](runs/2026-12-22-release-1.5.rst)). With the top's own table the top rebuild of 2026-12-23 passes (1.0 ps); a clean `make signoff` has not repeated it.
 - Flat timing of both levels: the top rebuild of 2026-12-23 missed setup at SS by 11.4 ps into `u_part7`, behind a top buffer that drove the pin of all eight partitions (289 of 408 partition data inputs read over 40 ps of transition, the worst about 1 ns, which the views named no limit for). With the views holding each data input to 80 ps, the next rebuild passes flat timing (setup +17.3 ps at SS, hold +3.2 ps at FF); a clean `make signoff` has not repeated it ([input limits](runs/2026-12-23-scc_top-input-limit.rst)).
