@@ -48,7 +48,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 - the partition's synthesis, floorplan and placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract from that placement, the top's synthesis, floorplan and pin placement (`make ci-top-place`), the top's floorplan check on that database (`make ci-top-check`) and `signoff run --early` on the top with its pins placed and its scan chains stitched (`3_2_place_iop.odb`);
 - `signoff run signoff/scc_top.toml --only lock,design,bench,coverage,mutants`;
 - the same for `signoff/scc_partition.toml`;
-- the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), and the four-state simulation with its damaged copy (`make four-state four-state-damaged`).
+- the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), the four-state simulation and the reset skew simulation with their damaged copies (`make four-state four-state-damaged reset-skew reset-skew-damaged`).
 
 It passes only if every step passes, and prints its wall time and `ci: N passed, N failed`. The flow group and the top's mutants take about equally long and set the time. The flow group's steps add up to 724 s when each is run alone on four cores of the idle build machine:
 
@@ -68,9 +68,9 @@ The top is not placed in CI. Its floorplan check needs the ports on their edges 
 
 Every stage target (`kit`, the synthesis, floorplan, placement, clock tree, routing and ECO of both levels, and `partition-abstract`) keeps a SHA-256 hash of its inputs beside its result as `RESULT.stamp` (`mk/stamp.sh`). The inputs are the RTL, the SDC, the level's `config.mk` and `flow/common/common.mk`, the kit lists, the Tcl hooks of that stage, the database of the stage before, the ECO settings and, at the top, the partition's LEF and Liberty views. A stage whose result exists and whose hash is unchanged is skipped. Otherwise it runs again from the database of the stage before, so a reused build folder gives the same result as an empty one and a touched file costs nothing. Settings given on the make command line are not hashed, so a stage that is run with another setting must have its stamp removed first.
 
-## Four-state and scan shift simulations
+## Four-state, reset skew and scan shift simulations
 
-Two simulations check what the sign-off run does not cover. `make ci` runs the four-state one and its damaged copy; the scan shift takes too long for CI. Both run on Icarus Verilog, one thread each, and read the ASAP7 cell models from `$FLOW_HOME/platforms/asap7/verilog/stdcell` at run time.
+Three simulations check what the sign-off run does not cover. `make ci` runs the four-state and the reset skew ones with their damaged copies; the scan shift takes too long for CI. Both run on Icarus Verilog, one thread each, and read the ASAP7 cell models from `$FLOW_HOME/platforms/asap7/verilog/stdcell` at run time.
 
 `make four-state` simulates the RTL of `scc_top` and of `scc_partition` from power-up, with every register and every register-file word unknown. At the top, both resets are asserted together for 6 `mgmt_clk` cycles and then released. The bench stays idle for 400 `core_clk` cycles, sends random events on both ports for 300 cycles, runs a partial read and a status command, and then asserts each reset alone. The partition bench does the same with reads, flushes, a clear and a second reset. From the first edge after each release, every signal below must be known on every falling edge of its clock. Each signal is checked with a reduction XOR (`^signal === 1'bx`), because `$isunknown` gave a wrong answer on a wide concatenation in Icarus.
 
@@ -88,9 +88,11 @@ Two simulations check what the sign-off run does not cover. `make ci` runs the f
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
 
-The chain lengths are those of the frozen RTL's placed databases. `make scan-shift` passed on both levels in both release runs, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core in release 1.0. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of release 1.5's placed databases; `make scan-shift` has not run on the repaired RTL, whose crossing and scheduler have more flops. `make scan-shift` passed on both levels in both release runs, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core in release 1.0. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
-`make four-state-damaged` and `make scan-shift-damaged` show that both checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
+`make reset-skew` simulates `scc_top` in Icarus Verilog with the crossing's request and held registers taking the mgmt reset 60 ps after the other mgmt registers, as a skewed reset net would deliver it, and `mgmt_rst_n` falling 30 ps before the edge 1 to 4 edges after a command's take. The command must run exactly once, and an earlier clear must not run again. Zero-delay simulation applies a reset to every register on one edge, so this is the only check of the mgmt reset's registering.
+
+`make four-state-damaged`, `make reset-skew-damaged` and `make scan-shift-damaged` show that the checks can fail. The first removes the reset of `cfg_out_valid` and of the partition's `init_done` in a copy of `rtl/` and passes only when both benches report these signals unknown. The second puts the unregistered mgmt reset back into a copy of `rtl/scc_top.sv` and passes only when the command caught by the reset is lost. The third swaps the scan inputs of two partition flops in a netlist copy, which closes 47 flops into a loop, and passes only when the chain walk and the simulation both fail.
 
 ## Make targets
 
