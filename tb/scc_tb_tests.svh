@@ -964,6 +964,67 @@
     $display("lcf rounds: partition %0d ended %0d rounds in %0d cycles", partition, rounds, cycles);
   endtask
 
+  // a successor pushed out of the pair by a set in word 6 of its group keeps its summary bit, also when the scan
+  // of that group prunes the group right after. Injected double flips of green byte bits 20 and 21 put the
+  // nominees and the lifted set into class 10 with one event each. The parked set waits in class 3, or with
+  // bits 19 and 20 flipped in class 9, and is held as successor once all nominees but one are flushed. Each
+  // attempt lifts the word-6 set at another point of that frame. A class-0 set of
+  // another group keeps the sweep going, so the read port is busy when the prune comes and no scan starts on
+  // the one cycle in which a bit that the prune clears in error was visible.
+  localparam logic [6:0] CLASS10_FLIP = 7'(GREEN_BYTE_LSB + 20);
+  localparam logic [6:0] CLASS6_FLIP = 7'(GREEN_BYTE_LSB + 19);
+
+  task automatic inject_lift(logic [11:0] address, logic [6:0] flip_bit);
+    logic [287:0] flip;
+    flip = '0;
+    flip[48 +: 48] = 48'(3) << (flip_bit - 7'(GREEN_BYTE_LSB));
+    command(CFG_INJECT, address, {1'b1, flip_bit}, PLAIN);
+    flip_owed[address] = flip;
+    expected_uncorrectable[partition_of(address)]++;
+  endtask
+
+  task automatic park_attempt(int pipe, int group, bit high, int delay);
+    int partition;
+    logic [11:0] nominees [$];
+    logic [11:0] parked;
+    logic [11:0] lifted;
+    logic [11:0] resident;
+    logic [11:0] address;
+
+    partition = 4 * pipe;
+    while (nominees.size() < (high ? 4 : 3)) begin
+      address = {pipe[0], 2'd0, 4'(group) ^ 4'd4, 5'($urandom)};
+      if (!(address inside {nominees}))
+        nominees.push_back(address);
+    end
+    parked = {pipe[0], 2'd0, 4'(group), 3'($urandom_range(4)), 2'($urandom)};
+    lifted = {pipe[0], 2'd0, 4'(group), 3'd6, 2'($urandom)};
+    resident = {pipe[0], 2'd0, 4'(group) ^ 4'd8, 5'($urandom)};
+
+    foreach (nominees[k])
+      inject_lift(nominees[k], CLASS10_FLIP);
+    if (high)
+      inject_lift(parked, CLASS6_FLIP);
+    inject_lift(lifted, CLASS10_FLIP);
+    expected_error_set[partition] = lifted[8:0];
+    expected_error_seen[partition] = 1;
+
+    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 2)
+      @(posedge core_clk);
+    foreach (nominees[k])
+      push_address(nominees[k], 14'd64, 2'd0);
+    push_address(resident, 14'd64, 2'd0);
+    push_burst(parked, high ? 73 : 33, 14'h3fff, 0);
+    push_idle(pipe, delay);
+    push_address(lifted, 14'd64, 2'd0);
+    repeat (10 * FRAME_CYCLES) @(posedge core_clk);
+  endtask
+
+  task automatic park_sweep(int pipe, int attempts);
+    for (int attempt = 0; attempt < attempts; attempt++)
+      park_attempt(pipe, {attempt[3], 1'b0, attempt[2:1]}, attempt[0], (attempt[0] ? 8 : 16) + 2 * (attempt / 2));
+  endtask
+
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
@@ -1019,5 +1080,12 @@
     join
     stop_scripts();
     drain_order();
+
+    fork
+      park_sweep(0, plusarg_int("park_attempts", 16));
+      park_sweep(1, plusarg_int("park_attempts", 16));
+    join
+    drain_order();
+
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
