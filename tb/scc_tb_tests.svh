@@ -620,6 +620,37 @@
     check_status(4);
   endtask
 
+  // the in-flight list beyond the contract: at a read latency of 127 cycles a set stays in flight for 135 cycles,
+  // so a fifth entry is in use for the 7 cycles before the oldest retires. The top set of a class-2 crowd gets
+  // one event right behind its own flush, and the class write of a set that climbs into class 1 follows in the
+  // next cycle. Each attempt moves the two events by one cycle. The top set must come back in class 0 and wait
+  // behind the crowd.
+  task automatic deep_attempt(int pipe, int offset);
+    int partition;
+    logic [11:0] crowd [$];
+    logic [11:0] top;
+    logic [11:0] climber;
+
+    partition = 4 * pipe;
+    for (int k = 0; k < 16; k++)
+      crowd.push_back({pipe[0], 2'd0, free_set(partition, 0, 511)});
+    top = {pipe[0], 2'd0, free_set(partition, 0, 511)};
+    climber = {pipe[0], 2'd0, free_set(partition, 0, 511)};
+    foreach (crowd[k])
+      push_burst(crowd[k], 17, 14'h3fff, 0);
+    push_burst(climber, 8, 14'h3fff, 0);
+    wait_scripts();
+
+    // the top set reaches class 3 and is flushed about 90 cycles after its first event
+    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 2)
+      @(posedge core_clk);
+    push_burst(top, 33, 14'h3fff, 0);
+    push_idle(pipe, FRAME_CYCLES + 16 + offset);
+    push_address(top, 14'd64, 2'd0);
+    push_address(climber, 14'h3fff, 2'd0);
+    drain_order();
+  endtask
+
   // every frame flushes while sets are dirty, at the longest read latency
   task automatic test_flush_frames();
     logic [10:0] hot [2];
@@ -686,6 +717,18 @@
         fail($sformatf("flush frames: hot set %03h flushed %0d times, %0d to %0d cycles apart",
                        address_of(pipe, hot[pipe]), flush_count[pipe], flush_short[pipe], flush_gap[pipe]));
     end
+
+    // five in-flight entries
+    stop_scripts();
+    drain_order();
+    latency_min = 7'd127;
+    latency_max = 7'd127;
+    for (int attempt = 0; attempt < plusarg_int("deep_attempts", 8); attempt++)
+      fork
+        deep_attempt(0, attempt);
+        deep_attempt(1, attempt);
+      join
+    drain_order();
   endtask
 
   // number of 16,383-byte events that puts a set in the middle of a class
