@@ -1014,14 +1014,12 @@
   // attempt lifts the word-6 set at another point of that frame. A class-0 set of
   // another group keeps the sweep going, so the read port is busy when the prune comes and no scan starts on
   // the one cycle in which a bit that the prune clears in error was visible.
-  localparam logic [6:0] CLASS10_FLIP = 7'(GREEN_BYTE_LSB + 20);
-  localparam logic [6:0] CLASS6_FLIP = 7'(GREEN_BYTE_LSB + 19);
-
-  task automatic inject_lift(logic [11:0] address, logic [6:0] flip_bit);
+  // codeword bits offset and offset + 1 of a field, which the next event reads uncorrected
+  task automatic inject_lift(logic [11:0] address, int number, int offset);
     logic [287:0] flip;
     flip = '0;
-    flip[48 +: 48] = 48'(3) << (flip_bit - 7'(GREEN_BYTE_LSB));
-    command(CFG_INJECT, address, {1'b1, flip_bit}, PLAIN);
+    flip[48 * number +: 48] = 48'(3) << offset;
+    command(CFG_INJECT, address, {1'b1, 7'((number / 2) * (PKT_W + BYTE_W) + (number % 2) * PKT_W + offset)}, PLAIN);
     flip_owed[address] = flip;
     expected_uncorrectable[partition_of(address)]++;
   endtask
@@ -1045,10 +1043,10 @@
     resident = {pipe[0], 2'd0, 4'(group) ^ 4'd8, 5'($urandom)};
 
     foreach (nominees[k])
-      inject_lift(nominees[k], CLASS10_FLIP);
+      inject_lift(nominees[k], 1, 20);
     if (high)
-      inject_lift(parked, CLASS6_FLIP);
-    inject_lift(lifted, CLASS10_FLIP);
+      inject_lift(parked, 1, 19);
+    inject_lift(lifted, 1, 20);
     expected_error_set[partition] = lifted[8:0];
     expected_error_seen[partition] = 1;
 
@@ -1066,6 +1064,42 @@
   task automatic park_sweep(int pipe, int attempts);
     for (int attempt = 0; attempt < attempts; attempt++)
       park_attempt(pipe, {attempt[3], 1'b0, attempt[2:1]}, attempt[0], (attempt[0] ? 8 : 16) + 2 * (attempt / 2));
+  endtask
+
+  // a set that crosses into a higher class with one event is found in the new class. A flip of yellow packet
+  // bits 12 and 13 puts 12 rival sets and the crossing set into class 4 (786,432), the rivals in the 12 groups
+  // after the crossing set's group. A first set of that group leaves the round-robin group there, so the rivals
+  // fill the pair and are nominated in group order. Green bytes then take the crossing set to 72 bytes below
+  // class 5, and its next event crosses. It must be flushed ahead of the rivals.
+  localparam int RIVAL_SETS = 12;
+
+  task automatic crossing_order(int pipe, int group);
+    int partition;
+    logic [11:0] rivals [RIVAL_SETS];
+    logic [11:0] crossing;
+    logic [11:0] marker;
+
+    partition = 4 * pipe;
+    for (int k = 0; k < RIVAL_SETS; k++) begin
+      rivals[k] = {pipe[0], 2'd0, 4'(group + 1 + k), 5'($urandom)};
+      inject_lift(rivals[k], 2, 12);
+    end
+    crossing = {pipe[0], 2'd0, 4'(group), 5'($urandom)};
+    inject_lift(crossing, 2, 12);
+    expected_error_set[partition] = crossing[8:0];
+    expected_error_seen[partition] = 1;
+
+    do
+      marker = {pipe[0], 2'd0, 4'(group), 5'($urandom)};
+    while (marker == crossing);
+    push_address(marker, 14'd64, 2'd0);
+    wait_flush(marker);
+
+    foreach (rivals[k])
+      push_address(rivals[k], 14'd0, 2'd0);
+    push_burst(crossing, 72, 14'h3fff, 0);
+    push_address(crossing, 14'h3fff, 2'd0);
+    drain_order();
   endtask
 
   task automatic test_flush_order();
@@ -1129,6 +1163,11 @@
       park_sweep(1, plusarg_int("park_attempts", 16));
     join
     drain_order();
+
+    fork
+      crossing_order(0, 0);
+      crossing_order(1, 3);
+    join
 
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
