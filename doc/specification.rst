@@ -567,7 +567,7 @@ The top-level testbench checks the QDR copy plus the partial of every set and co
 Logic kept beyond the contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four pieces of the frozen RTL never change a result while the block, its partitions and the QDR controller keep to the rules of the Interface chapter. A testbench that keeps to those rules cannot tell whether they are there, so mutants that only weaken them survive the sign-off's mutants check. Each is kept because it holds a margin that a small change of the chip or of the contract would use.
+Four pieces of the frozen RTL never change a result while the block, its partitions and the QDR controller keep to the rules of the Interface chapter. A testbench that keeps to those rules cannot tell whether they are there, so mutants that only weaken them survive the sign-off's mutants check. In-flight entry 4 is the exception, because ``test=flush_frames`` ends with a step beyond the contract that fills it. Each is kept because it holds a margin that a small change of the chip or of the contract would use.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +599,7 @@ An in-flight entry is held for 8 + L cycles at read latency L (see `In-flight li
 
    n = \left\lceil \frac{8 + L}{32} \right\rceil
 
-which is four up to L = 120, five from L = 121 and six from L = 153. At the contract's L of at most 112 only entries 0 to 3 are filled, and the class compare and class select of entries 4 and 5 never see a valid entry. Six entries keep the list exact up to L = 184, for a QDR controller with a deeper pipeline than the contract allows. Above L = 119 the pending list runs full under traffic to all eight partitions (see `QDR controller`_), but a set in flight is still never nominated. Each entry costs 15 flops.
+which is four up to L = 120, five from L = 121 and six from L = 153. At the contract's L of at most 112 only entries 0 to 3 are filled, and the class compare and class select of entries 4 and 5 never see a valid entry. The last step of ``test=flush_frames`` runs at L = 127, where entry 4 holds the newest set for 7 cycles in every frame, and checks that a set whose class changes in those cycles comes back in its own class. Six entries keep the list exact up to L = 184, for a QDR controller with a deeper pipeline than the contract allows. Above L = 119 the pending list runs full under traffic to all eight partitions (see `QDR controller`_), but a set in flight is still never nominated. Each entry costs 15 flops.
 
 A partition that answers R cycles after its command and a controller that returns beat 0 L cycles after the request keep every count exact when the partial reaches the top by the cycle in which the addend registers are loaded for beat 0. With the allocation register and D - 1 delay stages ahead of the port register (see `Merge and QDR port`_), the condition is
 
@@ -611,13 +611,12 @@ and the RTL has D = ``READ_DELAY`` = 5, so R may exceed L by up to 4 cycles. The
 
 ``init_done`` rises on the edge that writes row 127, and the gate and the top's copy (``part_ready`` in ``scc_writeback``) both rise one cycle later. After that, an event passes the distributor and spine registers, and a command passes the nominee sample of the write-back engine or the state register of ``scc_cfg_exec`` and then the command register, so no input reaches stage IN earlier than three cycles after the gate has opened. At a core reset the top's registers are reset one cycle ahead of the partition's, and the inputs that are still on their way reach stage IN before the gate closes, where the reset of the pipeline drops them. The gate is kept because the Interface chapter (section Partition boundary) makes it a rule of the hardened partition that it takes nothing before ``init_done``. It holds that rule inside the partition, and a top with fewer registers between its copy of ``init_done`` and the partition pins still cannot make a partition read or write its macros during initialization, which is the failing case of R8 in the Design review chapter. It costs one flop and two AND gates.
 
-The partition's mutants check (``signoff/scc_partition.toml``) reports the following survivors in this logic, all in its control draw. Mutant 98 is placed on the compare of entry 5.
+The partition's mutants check (``signoff/scc_partition.toml``) reports the following survivors in this logic, both in its control draw. Mutant 99 is placed on the compare of entry 5. Mutant 95, the inverted class select of entry 4, is caught by ``test=flush_frames``.
 
 ::
 
-   survivor 94 (control): rtl/scc_flush_scheduler.sv:212: u_scheduler.class_hit[4] inverted as the condition of 'class_hit[entry] ? class_write_class : flight_class[entry]', in the logic of u_scheduler.current_class
-   survivor 98 (control): rtl/scc_flush_scheduler.sv:210: 'flight_set[entry] == class_write_set' inverted in 'class_write_valid & flight_valid[entry] & (flight_set[entry] == class_write_set)', in the logic of u_scheduler.class_hit
-   survivor 101 (control): rtl/scc_partition_init.sv:11: u_init.init_done stuck at 1 in 'if (!reset_n) begin', in the logic of u_init.accept_open
+   survivor 99 (control): rtl/scc_flush_scheduler.sv:228: 'flight_set[entry] == class_write_set' inverted in 'class_write_valid & flight_valid[entry] & (flight_set[entry] == class_write_set)', in the logic of u_scheduler.class_hit
+   survivor 102 (control): rtl/scc_partition_init.sv:11: u_init.init_done stuck at 1 in 'if (!reset_n) begin', in the logic of u_init.accept_open
 
 RTL freeze
 ----------
