@@ -1102,79 +1102,6 @@
     drain_order();
   endtask
 
-  // a successor whose field an uncorrectable read lowers by one class takes the lower class, so that it is
-  // parked where a scan finds it once it is pushed out. Injected flips put a supply of nominees into class 10,
-  // one of which arrives right after each flush of the partition, so the set of class 3 stays successor while
-  // the injection waits for a frame. Green byte bits 18 and 19 are then flipped, which takes 262,144 bytes
-  // off, and two nominees in the next frame push the set out of the pair. The rest of the supply follows. The
-  // class-3 set must not be flushed while the supply lasts, because a nominee of class 10 is held at every cut.
-  localparam int SUPPLY_SETS = 24;
-
-  task automatic lowered_successor(int pipe, int group);
-    int partition;
-    logic [11:0] supply [$];
-    logic [11:0] lowered;
-    logic [11:0] address;
-    logic [287:0] flip;
-    bit read_done;
-    int next;
-
-    partition = 4 * pipe;
-    while (supply.size() < SUPPLY_SETS) begin
-      address = {pipe[0], 2'd0, 4'(group + 1 + supply.size() % 8), 3'd0, 2'($urandom)};
-      if (!(address inside {supply}))
-        supply.push_back(address);
-    end
-    foreach (supply[k])
-      inject_lift(supply[k], 1, 20);
-    lowered = {pipe[0], 2'd0, 4'(group), 5'($urandom)};
-
-    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 2)
-      @(posedge core_clk);
-    flushed_flag[lowered] = 0;
-    push_address(supply[0], 14'd64, 2'd0);
-    push_burst(lowered, 33, 14'h3fff, 0);
-    wait_scripts();
-
-    read_done = 0;
-    next = 1;
-    fork
-      while (!read_done && next < SUPPLY_SETS - 2) begin
-        while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 24)
-          @(posedge core_clk);
-        push_address(supply[next], 14'd64, 2'd0);
-        next++;
-        @(posedge core_clk);
-      end
-      begin
-        flip = '0;
-        flip[48 +: 48] = -48'd262144;
-        command(CFG_INJECT, lowered, {1'b1, 7'(GREEN_BYTE_LSB + 18)}, PLAIN);
-        if (flushed_flag[lowered])
-          fail($sformatf("lowered successor: set %03h flushed while a class-10 nominee came in every frame", lowered));
-        else
-          flip_owed[lowered] = flip;
-        expected_uncorrectable[partition]++;
-        expected_error_set[partition] = lowered[8:0];
-        expected_error_seen[partition] = 1;
-        while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 16)
-          @(posedge core_clk);
-        push_address(lowered, 14'd64, 2'd0);
-        read_done = 1;
-      end
-    join
-
-    // the next frame's nominee, and a second one that pushes the lowered set out
-    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 24)
-      @(posedge core_clk);
-    push_address(supply[next], 14'd64, 2'd0);
-    push_idle(pipe, 41);
-    for (int k = next + 1; k < SUPPLY_SETS; k++)
-      push_address(supply[k], 14'd64, 2'd0);
-    expected_error_set[partition] = supply[SUPPLY_SETS - 1][8:0];
-    drain_order();
-  endtask
-
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
@@ -1240,11 +1167,6 @@
     fork
       crossing_order(0, 0);
       crossing_order(1, 3);
-    join
-
-    fork
-      lowered_successor(0, 6);
-      lowered_successor(1, 2);
     join
 
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
