@@ -844,6 +844,37 @@
     check_status(4);
   endtask
 
+  // the in-flight list beyond the contract: at a read latency of 127 cycles a set stays in flight for 135 cycles,
+  // so a fifth entry is in use for the 7 cycles before the oldest retires. The top set of a class-2 crowd gets
+  // one event right behind its own flush, and the class write of a set that climbs into class 1 follows in the
+  // next cycle. Each attempt moves the two events by one cycle. The top set must come back in class 0 and wait
+  // behind the crowd.
+  task automatic deep_attempt(int pipe, int offset);
+    int partition;
+    logic [11:0] crowd [$];
+    logic [11:0] top;
+    logic [11:0] climber;
+
+    partition = 4 * pipe;
+    for (int k = 0; k < 16; k++)
+      crowd.push_back({pipe[0], 2'd0, free_set(partition, 0, 511)});
+    top = {pipe[0], 2'd0, free_set(partition, 0, 511)};
+    climber = {pipe[0], 2'd0, free_set(partition, 0, 511)};
+    foreach (crowd[k])
+      push_burst(crowd[k], 17, 14'h3fff, 0);
+    push_burst(climber, 8, 14'h3fff, 0);
+    wait_scripts();
+
+    // the top set reaches class 3 and is flushed about 90 cycles after its first event
+    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 2)
+      @(posedge core_clk);
+    push_burst(top, 33, 14'h3fff, 0);
+    push_idle(pipe, FRAME_CYCLES + 16 + offset);
+    push_address(top, 14'd64, 2'd0);
+    push_address(climber, 14'h3fff, 2'd0);
+    drain_order();
+  endtask
+
   // every frame flushes while sets are dirty, at the longest read latency
   task automatic test_flush_frames();
     logic [10:0] hot [2];
@@ -910,6 +941,18 @@
         fail($sformatf("flush frames: hot set %03h flushed %0d times, %0d to %0d cycles apart",
                        address_of(pipe, hot[pipe]), flush_count[pipe], flush_short[pipe], flush_gap[pipe]));
     end
+
+    // five in-flight entries
+    stop_scripts();
+    drain_order();
+    latency_min = 7'd127;
+    latency_max = 7'd127;
+    for (int attempt = 0; attempt < plusarg_int("deep_attempts", 8); attempt++)
+      fork
+        deep_attempt(0, attempt);
+        deep_attempt(1, attempt);
+      join
+    drain_order();
   endtask
 
   // number of 16,383-byte events that puts a set in the middle of a class
@@ -1188,6 +1231,101 @@
     $display("lcf rounds: partition %0d ended %0d rounds in %0d cycles", partition, rounds, cycles);
   endtask
 
+  // a successor pushed out of the pair by a set in word 6 of its group keeps its summary bit, also when the scan
+  // of that group prunes the group right after. Injected double flips of green byte bits 20 and 21 put the
+  // nominees and the lifted set into class 10 with one event each. The parked set waits in class 3, or with
+  // bits 19 and 20 flipped in class 9, and is held as successor once all nominees but one are flushed. Each
+  // attempt lifts the word-6 set at another point of that frame. A class-0 set of
+  // another group keeps the sweep going, so the read port is busy when the prune comes and no scan starts on
+  // the one cycle in which a bit that the prune clears in error was visible.
+  // codeword bits offset and offset + 1 of a field, which the next event reads uncorrected
+  task automatic inject_lift(logic [11:0] address, int number, int offset);
+    logic [287:0] flip;
+    flip = '0;
+    flip[48 * number +: 48] = 48'(3) << offset;
+    command(CFG_INJECT, address, {1'b1, 7'((number / 2) * (PKT_W + BYTE_W) + (number % 2) * PKT_W + offset)}, PLAIN);
+    flip_owed[address] = flip;
+    expected_uncorrectable[partition_of(address)]++;
+  endtask
+
+  task automatic park_attempt(int pipe, int group, bit high, int delay);
+    int partition;
+    logic [11:0] nominees [$];
+    logic [11:0] parked;
+    logic [11:0] lifted;
+    logic [11:0] resident;
+    logic [11:0] address;
+
+    partition = 4 * pipe;
+    while (nominees.size() < (high ? 4 : 3)) begin
+      address = {pipe[0], 2'd0, 4'(group) ^ 4'd4, 5'($urandom)};
+      if (!(address inside {nominees}))
+        nominees.push_back(address);
+    end
+    parked = {pipe[0], 2'd0, 4'(group), 3'($urandom_range(4)), 2'($urandom)};
+    lifted = {pipe[0], 2'd0, 4'(group), 3'd6, 2'($urandom)};
+    resident = {pipe[0], 2'd0, 4'(group) ^ 4'd8, 5'($urandom)};
+
+    foreach (nominees[k])
+      inject_lift(nominees[k], 1, 20);
+    if (high)
+      inject_lift(parked, 1, 19);
+    inject_lift(lifted, 1, 20);
+    expected_error_set[partition] = lifted[8:0];
+    expected_error_seen[partition] = 1;
+
+    while ((core_edges - frame_phase[partition]) % FRAME_CYCLES != 2)
+      @(posedge core_clk);
+    foreach (nominees[k])
+      push_address(nominees[k], 14'd64, 2'd0);
+    push_address(resident, 14'd64, 2'd0);
+    push_burst(parked, high ? 73 : 33, 14'h3fff, 0);
+    push_idle(pipe, delay);
+    push_address(lifted, 14'd64, 2'd0);
+    repeat (10 * FRAME_CYCLES) @(posedge core_clk);
+  endtask
+
+  task automatic park_sweep(int pipe, int attempts);
+    for (int attempt = 0; attempt < attempts; attempt++)
+      park_attempt(pipe, {attempt[3], 1'b0, attempt[2:1]}, attempt[0], (attempt[0] ? 8 : 16) + 2 * (attempt / 2));
+  endtask
+
+  // a set that crosses into a higher class with one event is found in the new class. A flip of yellow packet
+  // bits 12 and 13 puts 12 rival sets and the crossing set into class 4 (786,432), the rivals in the 12 groups
+  // after the crossing set's group. A first set of that group leaves the round-robin group there, so the rivals
+  // fill the pair and are nominated in group order. Green bytes then take the crossing set to 72 bytes below
+  // class 5, and its next event crosses. It must be flushed ahead of the rivals.
+  localparam int RIVAL_SETS = 12;
+
+  task automatic crossing_order(int pipe, int group);
+    int partition;
+    logic [11:0] rivals [RIVAL_SETS];
+    logic [11:0] crossing;
+    logic [11:0] marker;
+
+    partition = 4 * pipe;
+    for (int k = 0; k < RIVAL_SETS; k++) begin
+      rivals[k] = {pipe[0], 2'd0, 4'(group + 1 + k), 5'($urandom)};
+      inject_lift(rivals[k], 2, 12);
+    end
+    crossing = {pipe[0], 2'd0, 4'(group), 5'($urandom)};
+    inject_lift(crossing, 2, 12);
+    expected_error_set[partition] = crossing[8:0];
+    expected_error_seen[partition] = 1;
+
+    do
+      marker = {pipe[0], 2'd0, 4'(group), 5'($urandom)};
+    while (marker == crossing);
+    push_address(marker, 14'd64, 2'd0);
+    wait_flush(marker);
+
+    foreach (rivals[k])
+      push_address(rivals[k], 14'd0, 2'd0);
+    push_burst(crossing, 72, 14'h3fff, 0);
+    push_address(crossing, 14'h3fff, 2'd0);
+    drain_order();
+  endtask
+
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
@@ -1243,5 +1381,17 @@
     join
     stop_scripts();
     drain_order();
+
+    fork
+      park_sweep(0, plusarg_int("park_attempts", 16));
+      park_sweep(1, plusarg_int("park_attempts", 16));
+    join
+    drain_order();
+
+    fork
+      crossing_order(0, 0);
+      crossing_order(1, 3);
+    join
+
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
