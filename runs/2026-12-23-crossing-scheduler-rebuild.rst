@@ -53,7 +53,7 @@ The partition's sign-off (``signoff run signoff/scc_partition.toml``, 27 passed)
            fail cell_area_um2: 1792.1, recorded as 1733.1 (within 34.7)
            fail synth_cells: 11642, recorded as 11316 (within 226)
 
-The surviving mutants of the new logic lengthen the life of a stale summary bit (the sweep's round-robin pointer, the held-set exclusion, one prune bit) or drop the prune's hold-off for a set parked in the scan's last cycle. Better tests for them are the next step; the design is not changed for them.
+The surviving mutants of the new logic lengthen the life of a stale summary bit (the sweep's round-robin pointer, the held-set exclusion, one prune bit) or drop the prune's hold-off for a set parked in the scan's last cycle. Three bench steps written after the run (a parked successor swept while a class-0 set keeps the sweep busy, the crossing order of a set that enters class 5, and five in-flight entries at a read latency of 127 cycles) catch mutants 3, 21, 25 and 95. With them the partition's check reads 25 of 30 (one short of its bar) and 14 of 20 (passes), and the top's 27 of 30 and 16 of 20, in ``make ci`` on a clean clone of the commit that added them. The design is not changed for the survivors.
 
 The measurements: SLVT 18.1% (pass), stage margin pass (global route +144.0 ps, extracted +150.7 ps), event latency 8 and 9 cycles (pass), RC correlation 7.05% mean and 14.41% largest (fails, 155 paths over 10%; release 1.5: 5.48% and 11.58%), and utilization::
 
