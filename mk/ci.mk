@@ -1,6 +1,6 @@
 CI_OUT := build/ci
 PARTITION_PLACED = $(PARTITION_RESULTS)/3_place.odb
-TOP_PINNED = $(TOP_RESULTS)/3_2_place_iop.odb
+TOP_PINNED = $(TOP_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci ci-groups ci-docs ci-function-partition ci-function-top ci-partition-early ci-partition-abstract ci-top-place ci-top-check ci-top-early
 
@@ -40,14 +40,15 @@ ci-partition-early:
 ci-partition-abstract:
 	@$(MAKE) --no-print-directory partition-abstract PARTITION_STAGE=3_place
 
-# top through pin placement
+# top through global placement
 # the pins are placed and the scan chains stitched, and the cells are placed globally only, so the
 # floorplan check leaves the cells out of its supply check
 ci-top-place:
 	@$(MAKE) --no-print-directory top-synth top-floorplan
 	@$(STAMP) check $(TOP_PINNED) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-		flow/scc_top/pins.tcl flow/common/scan_stitch.tcl flow/common/scan_util.tcl $(TOP_SETUP) || { \
-		$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop && \
+		flow/scc_top/pins.tcl flow/scc_top/post_global_place.tcl flow/scc_top/regions.tcl \
+		flow/common/scan_stitch.tcl flow/common/scan_util.tcl $(TOP_SETUP) || { \
+		$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 		$(STAMP) save $(TOP_PINNED); }
 
 ci-top-check:

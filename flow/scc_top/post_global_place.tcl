@@ -12,3 +12,6 @@ foreach region [$block getRegions] {
   puts "released region [$region getName]"
   odb::dbRegion_destroy $region
 }
+
+# chains by the final global placement
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]

@@ -64,7 +64,7 @@ It passes only if every step passes, and prints its wall time and `ci: N passed,
 
 A run of `.ci/run` from a fresh clone with an empty HOME, with every group held to the same four cores while other jobs loaded the machine, took 1,714 s (13 passed, 0 failed). Its flow group took 1,705 s and the top's function group 1,590 s. A fresh clone of commit `98c7696` with an empty HOME took 1,012 s (14 passed, 0 failed), with one sign-off run on five other cores. A fresh clone of commit `6ec09fd`, on a machine about twice as fast, took 766 s (16 passed, 0 failed) with no other job running.
 
-The top is not placed in CI. Its floorplan check needs the ports on their edges and the scan chains stitched, which ORFS does only in its placement stage, so CI runs the check on the database after pin placement (`3_2_place_iop.odb`, 18 s). The cells there are placed globally and not yet on the rails, so CI sets `CHECK_FLOORPLANNING=1`, which leaves them out of the supply check (`check_power_grid -floorplanning`). The partition is placed in full, because on its global placement the check found 644 cells in the macro halos and failed the supply check on both nets.
+The top is placed globally in CI and not legalized. Its floorplan check needs the ports on their edges and the scan chains stitched, which the flow does after global placement, so CI runs the check on the globally placed database (`3_3_place_gp.odb`). The cells there are placed globally and not yet on the rails, so CI sets `CHECK_FLOORPLANNING=1`, which leaves them out of the supply check (`check_power_grid -floorplanning`). The partition is placed in full, because on its global placement the check found 644 cells in the macro halos and failed the supply check on both nets.
 
 Every stage target (`kit`, the synthesis, floorplan, placement, clock tree, routing and ECO of both levels, and `partition-abstract`) keeps a SHA-256 hash of its inputs beside its result as `RESULT.stamp` (`mk/stamp.sh`). The inputs are the RTL, the SDC, the level's `config.mk` and `flow/common/common.mk`, the kit lists, the Tcl hooks of that stage, the database of the stage before, the ECO settings and, at the top, the partition's LEF and Liberty views. A stage whose result exists and whose hash is unchanged is skipped. Otherwise it runs again from the database of the stage before, so a reused build folder gives the same result as an empty one and a touched file costs nothing. Settings given on the make command line are not hashed, so a stage that is run with another setting must have its stamp removed first.
 
