@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] scan_util.tcl]
 
 set block [ord::get_db_block]
-set enable_net [scan::port_net $block $::env(SCAN_ENABLE)]
+set enable_net [scan::inner_net $block $::env(SCAN_ENABLE)]
 
 # elements by clock
 # a hardened block with its own scan_in, scan_out and scan_en pins takes a place in the chain like a flop
@@ -84,7 +84,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
     # hardened blocks that the netlist chains from the scan input keep those links and lead the
     # chain, so that their scan pins stay as in the RTL
     set head {}
-    set net [scan::port_net $block $scan_in]
+    set net [scan::inner_net $block $scan_in]
     while {$net ne "NULL"} {
         set next ""
         foreach iterm [$net getITerms] {
@@ -111,7 +111,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
     }
     set ordered [concat $leading $ordered]
 
-    set previous [scan::port_net $block $scan_in]
+    set previous [scan::inner_net $block $scan_in]
     foreach item $ordered {
         lassign [lindex $item 4] inst in_pin out_pin enable_pin
         set si [$inst findITerm $in_pin]
@@ -127,14 +127,21 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
         set previous [scan::net_of $block [$inst findITerm $out_pin] "[$inst getName]_scan"]
     }
 
-    # the output port leaves its placeholder driver (the RTL ties it low) for the last flop
+    # the output port, or its port buffer, leaves its placeholder driver (the RTL ties it low) for
+    # the last flop
     set port [$block findBTerm $scan_out]
     if {$port eq "NULL"} {
         error "scan stitch: no port $scan_out"
     }
+    set sink $port
     set old [$port getNet]
+    set source [scan::driver $old]
+    if {$source ne "NULL" && [regexp {^BUF} [scan::master_name [$source getInst]]]} {
+        set sink [[$source getInst] findITerm A]
+        set old [$sink getNet]
+    }
     if {$old ne "NULL"} {
-        $port disconnect
+        $sink disconnect
         set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {![llength $loads] && ![llength [$old getBTerms]]} {
             set tie [scan::driver $old]
@@ -144,7 +151,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
             odb::dbNet_destroy $old
         }
     }
-    $port connect $previous
+    $sink connect $previous
     puts "scan stitch: chain $scan_in to $scan_out on $clock, [llength $ordered] elements, [llength $head] blocks ahead, bands of [format %.1f $band] um"
 }
 

@@ -109,6 +109,31 @@ namespace eval scan {
         return 0
     }
 
+    # the net behind a port's own buffer, since buffer_ports puts one on every port ahead of global
+    # placement and the chains are stitched after it
+    proc inner_net {block port} {
+        set net [port_net $block $port]
+        set bterm [$block findBTerm $port]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[llength $loads] == 1 && [regexp {^BUF} [master_name [[lindex $loads 0] getInst]]]} {
+                set buffer [[lindex $loads 0] getInst]
+                return [net_of $block [$buffer getFirstOutput] "${port}_buffered"]
+            }
+            return $net
+        }
+        set source [driver $net]
+        if {![llength $loads] && $source ne "NULL" && [regexp {^BUF} [master_name [$source getInst]]]} {
+            return [[[$source getInst] findITerm A] getNet]
+        }
+        return $net
+    }
+
     proc net_of {block iterm name} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
