@@ -403,14 +403,14 @@ Clock tree
    * - ``CLOCK_STRIP_GROUP_LEAVES``, ``CLOCK_STRIP_GROUP_UM``
      - none
      - 6, 60 um
-   * - ``CLOCK_GATE_MERGE_SINKS``, ``CLOCK_GATE_LEAF_FANOUT``
+   * - ``CLOCK_GATE_MERGE_SINKS``, ``CLOCK_GATE_LEAF_FANOUT``, ``CLOCK_GATE_LEAF_REACH_UM``
      - none
-     - 64, 24
+     - 64, 24, 25 um
    * - ``CLOCK_GATE_LEAF_MASTER``, ``CLOCK_GATE_LEAF_BUFFER``, ``CLOCK_GATE_SCAN_BUFFER``
      - none
      - ``ICGx4_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_R``
 
-``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf (or copy) take their scan enable through one ``CLOCK_GATE_SCAN_BUFFER``, which reads the gates' old scan-enable net whose driver stands nearest, and a scan-enable buffer left without loads is removed. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
+``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. A leaf with a register further than ``CLOCK_GATE_LEAF_REACH_UM`` from that centre is first halved across its longer side, as often as needed, and each part gets its own gate and buffer, because the entries' leaves spread up to 81 um and a register 34 um from its buffer read 63.6 ps of clock slew at TT against 60. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf (or copy) take their scan enable through one ``CLOCK_GATE_SCAN_BUFFER``, which reads the net of the ``scan_en`` buffer tree whose driver stands nearest, and a scan-enable buffer left without loads is removed. Fed from one of its own gates' old nets, eight buffers shared one net up to 80 um from its driver, and three of them read up to 344 ps of slew after routing against 320 ps, although the global-route estimate had read 213 ps. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
 
 At the top, ``flow/scc_top/strip_feed.tcl`` then feeds the south and north strips through columns of clock buffers of their own (``CLOCK_STRIP_BUFFER``). The tree builder roots ``core_clk`` in the spine and reaches the strips over the partitions, and its wire repair and ``repair_clock_nets`` string wire buffers along those wires after the tree has been balanced. In release 1.2 the QDR registers at the east end of the south strip sat behind six such buffers in series and a north-strip leaf behind a 78 um wire across ``u_part2``, and port registers came up to 135.8 ps after the mean latency at SS against the port-skew limit of 55.6 ps. The hook takes every leaf of ``core_clk``'s own tree (``CLOCK_STRIP_CLOCK``, traced from its port through buffers and inverters, ahead of any clock gate) whose registers all lie outside the spine band (partition clock pins excepted), sorts those in a strip by x into groups of at most ``CLOCK_STRIP_GROUP_LEAVES`` leaves within ``CLOCK_STRIP_GROUP_UM``, and gives each group a column: from the top of a channel down the channel and along the strip to the group's centre, with a buffer at each end (``CLOCK_STRIP_END_BUFFER`` at the strip end) and at least one every ``CLOCK_STRIP_STEP_UM``. The channel is the one on the shortest way from the root's x (the tree net of earliest arrival) to the group's centre, and of those the nearest to the centre; in release 1.3 the nearest channel alone sent the group between x = 285 and 333 um down the channel beyond it, about 110 um further, and that group came last (65.9 to 73.9 ps after the mean on the placement estimate). Leaves in a channel rather than in a strip form groups of their own, whose columns end in the channel. Each column takes its input from a net of the same tree's levels within ``CLOCK_STRIP_REACH_UM`` of its top, joined by lead buffers no more than a step apart: the nearest first, then up to three others picked by predicted arrival, each timed on the placement estimate, and the one whose registers come nearest ``CLOCK_STRIP_TARGET_PS`` from the mean latency at the slow corner stays. The old feeds that this leaves without loads are removed with their dummy loads. The hook prints each column's source, buffer count and the spread of its registers against the mean.
 

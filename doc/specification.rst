@@ -525,7 +525,7 @@ Clocking
 
 Each partition's timing view is written one corner at a time with its source latency set to zero, so that the top's tree can be balanced against the clock latency inside the partitions. The view session also writes the mean clock latency of the partition's registers at each corner. The fast view carries the early arrival on its register-to-output arcs, because the timing model is otherwise built from the late one, so it serves hold at FF. The slow view keeps the late arrival, so hold at SS across the partition outputs is optimistic in a check that reads the views and rests on flat timing. Each view holds the partition's data inputs to a transition of 80 ps, at which their setup constraints are taken (see Integration, section Views). The tree builder aims a partition's clock pin at the partition's latest register, which is a register-file clock pin behind its own buffer, and that left the partition's registers on average about 80 ps ahead of the top's. After the tree is built, each partition's clock pin is therefore delayed by LVT clock buffers until the pin's latency plus the partition's mean register latency meets the mean latency of the top's ``core_clk`` registers at the slow corner. Because each level is timed with the other as a view, timing must also be checked flat across both levels. ``mgmt_clk`` clocks only the configuration front end at the west end of the spine.
 
-Each of the pending list's 32 entry gates clocks 133 registers, and the registers of every entry are spread over the whole list, because the list is placed bit by bit. The tree builder gives each gated net a tree of its own, so the 32 trees take the same shape and stack their buffers at the same branch points. In release 1.0, 56 of them stood in one 4 um by 14 um patch of the spine beside the middle channel, where detailed routing left all of its violations. After the tree is built, the 32 trees are therefore replaced by one. The first entry's tree runs ungated, and every leaf of every entry's own tree gets a gate of its own (``ICGx4``, on the entry's enable and ``scan_en``) with an LVT leaf buffer behind it, clocked from the nearest leaf of the shared tree. The RTL keeps one gate per entry, and the netlist has 16 for each entry, 512 in all. A gate alone drove its registers' clock pins with up to 84 ps of slew at TT, against the limit of 60 ps, hence the buffer. The gate and buffer put their registers about 50 ps after the top's other registers at the slow corner, so the shared tree takes its clock from the point of the tree above that brings the two groups closest.
+Each of the pending list's 32 entry gates clocks 133 registers, and the registers of every entry are spread over the whole list, because the list is placed bit by bit. The tree builder gives each gated net a tree of its own, so the 32 trees take the same shape and stack their buffers at the same branch points. In release 1.0, 56 of them stood in one 4 um by 14 um patch of the spine beside the middle channel, where detailed routing left all of its violations. After the tree is built, the 32 trees are therefore replaced by one. The first entry's tree runs ungated, and every leaf of every entry's own tree gets a gate of its own (``ICGx4``, on the entry's enable and ``scan_en``) with an LVT leaf buffer behind it, clocked from the nearest leaf of the shared tree. The RTL keeps one gate per entry, and the netlist has one for each leaf of each entry's tree, with a leaf that spreads further than 25 um from its centre split in parts. A gate alone drove its registers' clock pins with up to 84 ps of slew at TT, against the limit of 60 ps, hence the buffer. The gate and buffer put their registers about 50 ps after the top's other registers at the slow corner, so the shared tree takes its clock from the point of the tree above that brings the two groups closest.
 
 Power grid and IR drop
 ----------------------

@@ -66,6 +66,7 @@ export POST_CTS_TCL = $(REPO_ROOT)/flow/scc_top/post_cts.tcl
 export CLOCK_GATE_MERGE_SINKS = 64
 export CLOCK_GATE_LEAF_MASTER = ICGx4_ASAP7_75t_R
 export CLOCK_GATE_LEAF_FANOUT = 24
+export CLOCK_GATE_LEAF_REACH_UM = 25
 export CLOCK_GATE_SCAN_BUFFER = BUFx4f_ASAP7_75t_R
 # a BUFx6f leaf buffer left three pending-list clock pins at 66 ps of slew at TT against 60
 export CLOCK_GATE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L

@@ -63,6 +63,31 @@ proc centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# a leaf whose registers lie further than CLOCK_GATE_LEAF_REACH_UM from their centre is halved
+# across its longer side until none does. One leaf of entry 14 reached 34 um from its buffer and
+# read 63.6 ps of clock slew at TT on its far register, against 60.
+proc split_by_reach {iterms reach} {
+    lassign [centre $iterms] x y
+    set far 0
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far [expr {max($far, abs($pin_x - $x) + abs($pin_y - $y))}]
+        lappend xs [list $iterm $pin_x]
+        lappend ys [list $iterm $pin_y]
+    }
+    if {$far <= $reach || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set x_span [expr {[lindex [lsort -integer -index 1 $xs] end 1] - [lindex [lsort -integer -index 1 $xs] 0 1]}]
+    set y_span [expr {[lindex [lsort -integer -index 1 $ys] end 1] - [lindex [lsort -integer -index 1 $ys] 0 1]}]
+    set sorted [lmap item [lsort -integer -index 1 [expr {$x_span >= $y_span ? $xs : $ys}]] { lindex $item 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_reach [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+        [split_by_reach [lrange $sorted $half end] $reach]]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -107,7 +132,17 @@ if {[llength $gates] > 1} {
         set scan_enable [[$inst findITerm SE] getNet]
         set clock_input [[$inst findITerm CLK] getNet]
         set index 0
+        set reach [expr {$::env(CLOCK_GATE_LEAF_REACH_UM) * [$block getDbUnitsPerMicron]}]
+        set parts {}
         dict for {net iterms} $leaves {
+            set part 0
+            foreach group [split_by_reach $iterms $reach] {
+                lappend parts [list "[$net getName]_$part" $group]
+                incr part
+            }
+        }
+        foreach item $parts {
+            lassign $item net_name iterms
             lassign [centre $iterms] x y
 
             set nearest ""
@@ -124,14 +159,14 @@ if {[llength $gates] > 1} {
             # the gate drives a leaf buffer, which drives the registers: an ICGx4 alone read up to
             # 84 ps of clock slew at TT on its registers, against 60
             set leaf_gate [odb::dbInst_create $block $gate_master "${name}_leaf$index"]
-            set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+            set gate_net [odb::dbNet_create $block "${net_name}_gate"]
             $gate_net setSigType CLOCK
             [$leaf_gate findITerm CLK] connect $nearest
             [$leaf_gate findITerm ENA] connect $enable
             [$leaf_gate findITerm SE] connect $scan_enable
             [$leaf_gate findITerm GCLK] connect $gate_net
             set leaf_buffer [odb::dbInst_create $block $leaf_master "${name}_leaf${index}_buffer"]
-            set leaf_net [odb::dbNet_create $block "[$net getName]_gated"]
+            set leaf_net [odb::dbNet_create $block "${net_name}_gated"]
             $leaf_net setSigType CLOCK
             [$leaf_buffer findITerm A] connect $gate_net
             [$leaf_buffer findITerm Y] connect $leaf_net
@@ -210,7 +245,9 @@ if {[llength $gates] > 1} {
 
     # the gates on one leaf take their scan enable through a buffer beside them, because scan_en
     # reached the 512 gates across the whole list, and after routing six of them read up to 390 ps
-    # of slew against 320. The buffer reads the group's old scan-enable net whose driver is nearest.
+    # of slew against 320. Each buffer reads the net of the scan-enable tree whose driver is
+    # nearest to it: fed from the old net of one of its gates, eight buffers shared one net up to
+    # 80 um from its driver and three read 344 ps after routing.
     set scan_master [[ord::get_db] findMaster $::env(CLOCK_GATE_SCAN_BUFFER)]
     set scan_groups [dict create]
     set old_scan_nets {}
@@ -219,21 +256,36 @@ if {[llength $gates] > 1} {
         dict lappend scan_groups $clock_net [$gate findITerm SE]
         lappend old_scan_nets [[[$gate findITerm SE] getNet] getName]
     }
+    set tree_nets {}
+    set pending [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            lappend tree_nets [list $net $driver_x $driver_y]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    if {![llength $tree_nets]} {
+        error "post cts: no buffered net below $::env(SCAN_ENABLE)"
+    }
     set scan_buffers 0
     dict for {clock_net pins} $scan_groups {
         lassign [centre $pins] x y
         set scan_net ""
         set distance inf
-        foreach pin $pins {
-            set net [$pin getNet]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                set d [expr {inf}]
-            } else {
-                lassign [$driver getAvgXY] found driver_x driver_y
-                set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            }
-            if {$scan_net eq "" || $d < $distance} {
+        foreach candidate $tree_nets {
+            lassign $candidate net driver_x driver_y
+            set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$d < $distance} {
                 set distance $d
                 set scan_net $net
             }
