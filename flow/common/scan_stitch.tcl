@@ -41,6 +41,25 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
     dict unset elements $clock
     set band [expr {max(1.0, 2.0 * sqrt($width * $height / [llength $members]))}]
 
+    # gates that the clock-tree hook replaces by leaf gates on one shared tree (more than
+    # CLOCK_GATE_MERGE_SINKS registers) form no group: their registers are spread over the whole
+    # pending list, and a chain that kept each entry together ran to and fro across the list
+    set gate_sinks [dict create]
+    foreach element $members {
+        set inst [lindex $element 0]
+        if {[scan::is_scan_flop $inst]} {
+            dict incr gate_sinks [scan::clock_gate [$inst findITerm CLK]]
+        }
+    }
+    set merged {}
+    if {[info exists ::env(CLOCK_GATE_MERGE_SINKS)]} {
+        dict for {gate sinks} $gate_sinks {
+            if {$gate ne "" && $sinks > $::env(CLOCK_GATE_MERGE_SINKS)} {
+                lappend merged $gate
+            }
+        }
+    }
+
     # falling-edge flops go last, so that no lockup latch is needed
     # the flops behind one clock gate stay together, since a hop between two gated branches
     # carries their skew into its hold check; the groups follow one another by their centres
@@ -55,6 +74,9 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
         set falling [string match SDFL* [scan::master_name $inst]]
         set key [expr {$row % 2 ? $width - $x : $x}]
         set gate [scan::clock_gate [$inst findITerm [expr {[scan::is_scan_flop $inst] ? "CLK" : $clock}]]]
+        if {$gate in $merged} {
+            set gate ""
+        }
         dict lappend centres $gate [list $x $y]
         lappend keyed [list $falling $gate $row $key $element]
     }
@@ -140,7 +162,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
         set sink [[$source getInst] findITerm A]
         set old [$sink getNet]
     }
-    if {$old ne "NULL"} {
+    if {$old ne "NULL" && $old ne $previous} {
         $sink disconnect
         set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {![llength $loads] && ![llength [$old getBTerms]]} {
@@ -152,7 +174,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
         }
     }
     $sink connect $previous
-    puts "scan stitch: chain $scan_in to $scan_out on $clock, [llength $ordered] elements, [llength $head] blocks ahead, bands of [format %.1f $band] um"
+    puts "scan stitch: chain $scan_in to $scan_out on $clock, [llength $ordered] elements, [llength $head] blocks ahead, [llength $merged] merged gates without a group, bands of [format %.1f $band] um"
 }
 
 if {[dict size $elements]} {
