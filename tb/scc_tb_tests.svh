@@ -1326,6 +1326,76 @@
     drain_order();
   endtask
 
+  // a successor whose field an uncorrectable read lowers by one class takes the lower class when a scan finds it,
+  // so it is found again after a higher set pushes it out of the pair. The lowered set is flushed once and gets
+  // 147,447 green bytes in flight (class 1, bit 17 set and bit 16 clear). An injection of green byte bits 16 and
+  // 17 waits in the pending list until the set retires, and then takes the partition's next frame from a class-10
+  // leader. Once that frame has gone by, the lowering event takes the set to class 0 while it is successor, and
+  // two class-10 rivals follow. The lowered set must still be flushed within the drain bound.
+  localparam int RELABEL_FRAME = 128 - 6;
+
+  bit relabel_injected;
+
+  task automatic relabel_attempt(int pipe, int group, int delay);
+    int partition;
+    logic [11:0] lowered;
+    logic [11:0] leader;
+    logic [11:0] rivals [2];
+    logic [287:0] flip;
+    longint frame;
+
+    partition = 4 * pipe;
+    lowered = {pipe[0], 2'd0, 4'(group), 3'($urandom_range(1)), 2'($urandom)};
+    leader = {pipe[0], 2'd0, 4'(group) ^ 4'd8, 5'($urandom)};
+    rivals[0] = {pipe[0], 2'd0, 4'(group) ^ 4'd4, 5'($urandom)};
+    rivals[1] = {pipe[0], 2'd0, 4'(group) ^ 4'd12, 5'($urandom)};
+
+    // 16 frames give the partition its credit for a flush frame again
+    repeat (CONFIG_SPACING * FRAME_CYCLES) @(posedge core_clk);
+    inject_lift(leader, 1, 20);
+    foreach (rivals[k])
+      inject_lift(rivals[k], 1, 20);
+
+    // the frame after the retire decides 128 cycles after the flush, 122 after its read
+    push_address(lowered, 14'd64, 2'd0);
+    wait_flush(lowered);
+    frame = core_edges + RELABEL_FRAME;
+    push_burst(lowered, 9, 14'h3fff, 0);
+    relabel_injected = 0;
+    fork
+      begin
+        command(CFG_INJECT, lowered, {1'b1, 7'(GREEN_BYTE_LSB + 16)}, PLAIN);
+        relabel_injected = 1;
+      end
+    join_none
+    expected_uncorrectable[partition]++;
+
+    while (core_edges < frame - 25)
+      @(posedge core_clk);
+    push_address(leader, 14'd64, 2'd0);
+
+    // no read in the injection's frame
+    while (core_edges < frame + 6)
+      @(posedge core_clk);
+    if (qdr_rd_valid && partition_of(qdr_rd_addr) == partition)
+      fail($sformatf("relabel: %03h flushed in the frame after %03h retired, where its waiting injection has credit",
+                     qdr_rd_addr, lowered));
+
+    flip = '0;
+    flip[48 +: 48] = -48'd65536;
+    flip_owed[lowered] = flip;
+    push_idle(pipe, delay);
+    push_address(lowered, 14'd64, 2'd0);
+    push_idle(pipe, 3);
+    push_address(rivals[0], 14'd64, 2'd0);
+    push_idle(pipe, 24);
+    push_address(rivals[1], 14'd64, 2'd0);
+    expected_error_set[partition] = rivals[1][8:0];
+    expected_error_seen[partition] = 1;
+    wait (relabel_injected);
+    drain_order();
+  endtask
+
   task automatic test_flush_order();
     latency_min = 7'(LATENCY_LIMIT);
     latency_max = 7'(LATENCY_LIMIT);
@@ -1392,6 +1462,10 @@
       crossing_order(0, 0);
       crossing_order(1, 3);
     join
+
+    for (int attempt = 0; attempt < plusarg_int("relabel_attempts", 4); attempt++)
+      for (int pipe = 0; pipe < 2; pipe++)
+        relabel_attempt(pipe, 1 + 2 * attempt, attempt % 4);
 
     $display("flush order: %0d flushes and %0d frames without a flush checked", order_flushes, order_frames);
   endtask
