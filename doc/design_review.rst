@@ -98,6 +98,6 @@ Testbench runs are named ``test=NAME`` after their plusargs in ``designs/scc_top
      - Under largest-counter-first traffic over all 512 sets the last sets climb through classes 1 to 4 together, and each class change leaves the old class's summary bit set in its group. A class below the pair was scanned only once it was the highest, so when the top sets had been flushed the scan went through up to nine stale groups per class at 8 cycles each. A partition then let up to nine frames in a row pass without a flush while a set of class 1 waited, against the 128 cycles of the empty-frame rule. This was seen in 3 of 9 seeds at mixed read latencies, and in ``test=flush_order`` at 4 cycles in all 6 seeds tried.
      - high
      - Every scan clears its group's stale bits in the other classes after its last word. While the target wants no scan, the scheduler sweeps the groups that hold summary bits in round robin, so stale bits never pile up in a class. The target keeps its own round-robin group, apart from the sweep's.
-     - ``test=crowd``, whose largest-counter-first part failed in the same way in 5 of 6 seeds before the change. Largest-counter-first rounds over 64 sets in each of two partitions at the longest read latency, run for 60,000 cycles right after power-up, failed the decision rule in 37 of 200 seeds with a sweep that went through the classes from the top down, and pass in all 200 with the prune. ``test=flush_order`` ends with 12,000 cycles of the same rounds. ``test=flush_order`` with ``+qdr_latency=4`` passes in 16 seeds, but is not among the signed-off runs, which are at the testbench's limit of twelve.
+     - ``test=crowd``, whose largest-counter-first part failed in the same way in 5 of 6 seeds before the change. Largest-counter-first rounds over 64 sets in each of two partitions at the longest read latency, run for 60,000 cycles right after power-up, failed the decision rule in 37 of 200 seeds with a sweep that went through the classes from the top down, and pass in all 200 with the prune. ``test=flush_order`` runs 12,000 cycles of the same rounds among its steps. ``test=flush_order`` with ``+qdr_latency=4`` passes in 16 seeds, but is not among the signed-off runs, which are at the testbench's limit of twelve.
 
 The examination also found the EC stage (derated macro read, bank select, syndrome and correction) at about 0.95 to 1.0 ns against the 1.076 ns left after uncertainty. That is thin but not failing, and the plan named two fallbacks: the correction moves to the read side of the forward select in AD, which leaves the back-to-back loop alone, or the spare latency cycle becomes a second EC stage. The RTL takes the first, and also computes the syndrome of each bank ahead of the bank select. Placed timing of the partition decides whether the second is needed, and no test covers it.
