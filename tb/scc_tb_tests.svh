@@ -1332,9 +1332,16 @@
   // 17 waits in the pending list until the set retires, and then takes the partition's next frame from a class-10
   // leader. Once that frame has gone by, the lowering event takes the set to class 0 while it is successor, and
   // two class-10 rivals follow. The lowered set must still be flushed within the drain bound.
-  localparam int RELABEL_FRAME = 128 - 6;
-
   bit relabel_injected;
+
+  // read latency of the qdr controller model when it is fixed, else -1
+  function automatic int fixed_latency();
+    int low;
+    int high;
+    low = (u_qdr.forced_min >= 0) ? u_qdr.forced_min : int'(latency_min);
+    high = (u_qdr.forced_max >= 0) ? u_qdr.forced_max : int'(latency_max);
+    return (high <= low) ? low : -1;
+  endfunction
 
   task automatic relabel_attempt(int pipe, int group, int delay);
     int partition;
@@ -1342,7 +1349,9 @@
     logic [11:0] leader;
     logic [11:0] rivals [2];
     logic [287:0] flip;
+    longint read;
     longint frame;
+    int latency;
 
     partition = 4 * pipe;
     lowered = {pipe[0], 2'd0, 4'(group), 3'($urandom_range(1)), 2'($urandom)};
@@ -1356,10 +1365,9 @@
     foreach (rivals[k])
       inject_lift(rivals[k], 1, 20);
 
-    // the frame after the retire decides 128 cycles after the flush, 122 after its read
     push_address(lowered, 14'd64, 2'd0);
     wait_flush(lowered);
-    frame = core_edges + RELABEL_FRAME;
+    read = core_edges;
     push_burst(lowered, 9, 14'h3fff, 0);
     relabel_injected = 0;
     fork
@@ -1370,6 +1378,18 @@
     join_none
     expected_uncorrectable[partition]++;
 
+    // the set retires 9 + L cycles after the decide of its flush, which is 6 cycles before the read, and the
+    // injection takes the next frame (128 cycles after that decide at L = 112)
+    latency = fixed_latency();
+    if (latency < 0) begin
+      do
+        @(posedge core_clk);
+      while (!qdr_rd_data_valid);
+      latency = int'(core_edges - read);
+    end
+    frame = read - 6 + FRAME_CYCLES * ((latency + 9 + FRAME_CYCLES - 1) / FRAME_CYCLES);
+
+    // the leader is held from after the frame before, and the retired set becomes its successor
     while (core_edges < frame - 25)
       @(posedge core_clk);
     push_address(leader, 14'd64, 2'd0);
@@ -1381,6 +1401,7 @@
       fail($sformatf("relabel: %03h flushed in the frame after %03h retired, where its waiting injection has credit",
                      qdr_rd_addr, lowered));
 
+    // the flip takes 65,536 bytes off and leaves 81,911
     flip = '0;
     flip[48 +: 48] = -48'd65536;
     flip_owed[lowered] = flip;
