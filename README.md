@@ -145,7 +145,7 @@ Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both lev
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- On the repaired RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)): the partition's mutants check (25 of 30 caught against a bar of 26, after three new bench steps; 14 of 20 in control logic passes; the survivors of the all draw are in the scheduler's prune and pair logic), the partition's final utilization (57.3% against 54% within 3 points), and at the top setup at SS (−52.7 ps, `u_writeback/response_part[1]` to the pending list's head, through nine wire buffers), `core_clk` port skew (63.8 ps), clock slew at TT (63.6 ps), the slew of three scan-enable buffer inputs (335 ps against 320) and the stage margin (33.0 ps). Neither level is signed off on this RTL.
+- On the repaired RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)): the partition's final utilization (57.3% against 54% within 3 points), and at the top setup at SS (−52.7 ps, `u_writeback/response_part[1]` to the pending list's head, through nine wire buffers), `core_clk` port skew (63.8 ps), clock slew at TT (63.6 ps), the slew of three scan-enable buffer inputs (335 ps against 320) and the stage margin (33.0 ps). Neither level is signed off on this RTL.
 
 - The top's stage margin: 21.2 ps against 20 in releases 1.4 and 1.5, caused by the partition-fitted layer table (the top's M4 and M6 wires extract 12% and 29% higher, [release 1.5](runs/2026-12-22-release-1.5.rst)). With the top's own table the top rebuild of 2026-12-23 passes (1.0 ps); a clean `make signoff` has not repeated it.
 - Flat timing of both levels: the top rebuild of 2026-12-23 missed setup at SS by 11.4 ps into `u_part7`, behind a top buffer that drove the pin of all eight partitions (289 of 408 partition data inputs read over 40 ps of transition, the worst about 1 ns, which the views named no limit for). With the views holding each data input to 80 ps, the next rebuild passes flat timing (setup +17.3 ps at SS, hold +3.2 ps at FF); a clean `make signoff` has not repeated it ([input limits](runs/2026-12-23-scc_top-input-limit.rst)).
@@ -154,4 +154,4 @@ Open, each in `signoff/pending` with its figure and cause:
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
-- The partition's surviving control mutants (in-flight entry 5, the skid hold path, the partition's own `init_done` input gate, the bank read enable and the sweep's round-robin pointer) need traffic that the interface contract rules out, change only power, or need more stale bits than the scheduler's bound allows. The Specification chapter, section Logic kept beyond the contract, states why the first four are kept; in-flight entry 4 is now filled by a bench step at a read latency beyond the contract. On the repaired RTL the top's mutants check passes (27 of 30 and 16 of 20).
+- The partition's surviving control mutants (in-flight entry 5, the skid hold path, the partition's own `init_done` input gate, the bank read enable and the sweep's round-robin pointer) need traffic that the interface contract rules out, change only power, or need more stale bits than the scheduler's bound allows. The Specification chapter, section Logic kept beyond the contract, states why the first four are kept; in-flight entry 4 is now filled by a bench step at a read latency beyond the contract. On the repaired RTL both mutants checks pass, the partition's with 26 of 30 and 14 of 20 caught and the top's with 27 of 30 and 16 of 20.
