@@ -7,10 +7,8 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x6
 # floorplan
 # the core stands 2.16 um above the die's south edge, which keeps the bottom rails inside the die and puts
 # the macros' M4 pins, flush with the core, on the row and track grids at once
-# 109.296 um is 253 steps of the macro grid and 72.36 um is 268 rows. At 107.136 um by 71.28 um the
-# scheduler's prune and sweep took the routed utilization to 57.3%, over the 54% target's 3 points.
-export DIE_AREA = 0 0 109.296 75.06
-export CORE_AREA = 0 2.16 109.296 74.52
+export DIE_AREA = 0 0 107.136 73.98
+export CORE_AREA = 0 2.16 107.136 73.44
 export MACRO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_partition/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
