@@ -39,10 +39,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-# chains are stitched by the cells' places after global placement, because a chain stitched on the
-# placement without pins tied spine registers to flops that the final placement moved 200 um away,
-# and wirelength-driven placement then pulled the registers along their scan nets
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_ENABLE = scan_en
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1

@@ -81,10 +81,14 @@ export PLACE_DENSITY = 0.35
 # so the top's cells keep a site of room each side for pin access
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-# timing-driven placement stopped in its buffering pass (RSZ-2008, wire step options empty on a
-# net of the configuration executor) once the pending list had its own region; repair after
-# placement and at the clock tree times the top instead
-export GPL_TIMING_DRIVEN = 0
+# the chains are stitched after timing-driven global placement, in post_global_place.tcl. Stitched
+# on the placement without pins, the chain tied spine registers to flops that the final placement
+# put up to 228 um away, and the placement pulled registers along those scan nets (-52.7 ps after
+# routing through nine wire buffers). Stitched after a wirelength-driven placement, the frame logic
+# and the pending list's compare still lay apart (-112 ps at global route), and timing-driven
+# placement brought them together (+20 ps at global route, 573 mm of wire against 762 mm).
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scc_top/post_global_place.tcl
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]
 
