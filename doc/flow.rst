@@ -342,12 +342,15 @@ Placement
      - 0.35
    * - ``GPL_TIMING_DRIVEN``, ``GPL_ROUTABILITY_DRIVEN``
      - 1, 1
-     - 0, 1
+     - 1, 1
    * - ``SCAN_CHAINS``
      - ``core_clk scan_in scan_out``
      - ``core_clk scan_in[0] scan_out[0] mgmt_clk scan_in[1] scan_out[1]``
-   * - ``POST_GLOBAL_PLACE_TCL``
+   * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
      - ``scan_stitch.tcl``
+     - none
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - none
      - ``post_global_place.tcl``, which then sources ``scan_stitch.tcl``
    * - ``POST_RESIZE_TCL``
      - ``place_repair.tcl``
@@ -359,7 +362,7 @@ Placement
      - 0, 0
      - 2, 1
 
-The chains are stitched by location after the final global placement, so their nets take no part in it. Stitched earlier, on the placement without pins, the top's chain linked spine registers to flops that the final placement then put up to 230 um away, and the wirelength-driven placement pulled registers along those scan nets (``u_writeback/response_part[1]`` 220 um from its loads, the top's worst setup path). ORFS's resize step repairs slew, capacitance and fanout, and ``place_repair.tcl`` then repairs setup to the placement margin before detailed placement. The shared slew margin of 15% covers the few nets that extraction read 4% slower than the estimate. The partition repairs 30% under the slew limit, because five of its nets still read up to 7% over it once extracted with 15%. The top repairs 35% under it, because extraction of its second run read its worst slews up to 374 ps against 320 ps, at least 37% above the 85% that repair at global route had left. These nets are partition outputs and pending-list nets that cross the spine. At the top the write-back engine packed to 55 to 73% in 10 um bins at a density of 0.45, and detailed routing left 13,481 violations after its first pass, so the top is placed at 0.35. The top's cells also keep two sites of room each side in global placement and one in detailed placement. With them the second top run's first routing pass still left 23,981 violations, against 20,201 in the first run, which had 9% fewer cells. Timing-driven global placement of the top stopped in its buffering pass (RSZ-2008) once the placement regions were added, so it is off and the repair after placement and at the clock tree times the top. The legalizer treats a region as a fence and the buffers added by repair join no group, so ``post_global_place.tcl`` removes the regions once global placement has used them.
+The partition's chain is stitched by location on the placement without pins. The top's chains are stitched by location after the final global placement, so their nets take no part in it. Stitched on the placement without pins, the top's chain linked spine registers to flops that the final placement then put up to 228 um away, and the placement pulled registers along those scan nets (``u_writeback/response_part[1]`` 220 um from its loads, the top's worst setup path). At the top, the registers of the pending list's 32 entry gates form no group in the chain (see the specification, section Scan). ``buffer_ports`` runs at the start of global placement, so the stitch at the top starts behind the port buffers of ``scan_in`` and ``scan_en`` and ends on the port buffer of ``scan_out``. ORFS's resize step repairs slew, capacitance and fanout, and ``place_repair.tcl`` then repairs setup to the placement margin before detailed placement. The shared slew margin of 15% covers the few nets that extraction read 4% slower than the estimate. The partition repairs 30% under the slew limit, because five of its nets still read up to 7% over it once extracted with 15%. The top repairs 35% under it, because extraction of its second run read its worst slews up to 374 ps against 320 ps, at least 37% above the 85% that repair at global route had left. These nets are partition outputs and pending-list nets that cross the spine. At the top the write-back engine packed to 55 to 73% in 10 um bins at a density of 0.45, and detailed routing left 13,481 violations after its first pass, so the top is placed at 0.35. The top's cells also keep two sites of room each side in global placement and one in detailed placement. With them the second top run's first routing pass still left 23,981 violations, against 20,201 in the first run, which had 9% fewer cells. Global placement of the top is timing-driven. In trials of the top on a partition 2.16 um wider than the present one, wirelength-driven placement left −112 ps at global route on the pending list's head addend with the chains stitched after it, and −161 ps with the chains stitched before it and again after it, on a path from the candidate register through the pending list's compare to the issue registers that crossed the spine three times. Timing-driven placement left +20 ps, with 573 mm of global-route wire against 762 mm and 729 mm. The legalizer treats a region as a fence and the buffers added by repair join no group, so ``post_global_place.tcl`` removes the regions once global placement has used them.
 
 Clock tree
 ~~~~~~~~~~

@@ -559,7 +559,7 @@ Each rail reaches M5 through a single stack of vias, and each register file's M4
 Scan
 ----
 
-Flops are swapped for scan flops at the floorplan stage, and the chains are stitched after global placement by the project's own scripts. A chain snakes through the placed flops in bands, and the flops behind one clock gate stay together in it, because a hop between two gated branches carries their skew into its hold check. Each partition has one ``core_clk`` chain. Chain 0 of the top runs through the top's own ``core_clk`` registers and the eight partition chains, and chain 1 through the ``mgmt_clk`` registers. The RTL ties the scan outputs to zero until the stitch connects them. In the functional mode ``scan_en`` is held at 0.
+Flops are swapped for scan flops at the floorplan stage, and the chains are stitched during global placement by the project's own scripts, in the partition on the placement without pins and at the top after the final global placement. A chain snakes through the placed flops in bands, and the flops behind one clock gate stay together in it, because a hop between two gated branches carries their skew into its hold check. The pending list's entry gates are the exception, since each entry's registers spread over the whole list and the clock-tree hook replaces those gates by leaf gates on one shared tree. Each partition has one ``core_clk`` chain. Chain 0 of the top runs through the top's own ``core_clk`` registers and the eight partition chains, and chain 1 through the ``mgmt_clk`` registers. The RTL ties the scan outputs to zero until the stitch connects them. In the functional mode ``scan_en`` is held at 0.
 
 Verification
 ------------
