@@ -105,11 +105,20 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
 
     # hardened blocks that the netlist chains from the scan input keep those links and lead the
     # chain, so that their scan pins stay as in the RTL
+    # placement may have buffered the links between them, and those stay as they are
     set head {}
+    set linked {}
     set net [scan::inner_net $block $scan_in]
     while {$net ne "NULL"} {
         set next ""
-        foreach iterm [$net getITerms] {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        while {[llength $loads] == 1 && [regexp {^BUF} [scan::master_name [[lindex $loads 0] getInst]]]} {
+            set net [[[lindex $loads 0] getInst] getFirstOutput]
+            set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+            if {$net eq "NULL"} break
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        }
+        foreach iterm $loads {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in"} {
                 set next $inst
@@ -120,6 +129,7 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
             break
         }
         lappend head $next
+        lappend linked [$next getName]
         set net [[$next findITerm scan_out] getNet]
     }
     set leading {}
@@ -136,6 +146,10 @@ foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
     set previous [scan::inner_net $block $scan_in]
     foreach item $ordered {
         lassign [lindex $item 4] inst in_pin out_pin enable_pin
+        if {[$inst getName] in $linked} {
+            set previous [scan::net_of $block [$inst findITerm $out_pin] "[$inst getName]_scan"]
+            continue
+        }
         set si [$inst findITerm $in_pin]
         if {[$si getNet] ne "NULL"} {
             $si disconnect
