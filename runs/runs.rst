@@ -15,6 +15,33 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `top on the repaired RTL, chains stitched after timing-driven placement <2026-12-24-scc_top-stitch-and-placement.rst>`_
+     - top
+     - from synthesis on the partition of 2026-12-23 through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on `core_clk` port skew (63.0 ps, 2 of 371 port registers) and on three pending rows that nothing failed under any more; RC correlation fails (10.19% largest), stage margin and flat timing pass
+     - +35.9 ps extracted (+20.10 ps at global route, flow report)
+     - 0
+     - +3.8 ps
+     - 0 (11 extra global-route rounds, 571.9 mm)
+     - 0 after detailed routing; sign-off drc passes
+     - 39,124 cells after the clock tree, 13,739 hold buffers
+   * - `top on the repaired RTL, chains stitched after timing-driven placement <2026-12-24-scc_top-stitch-and-placement.rst>`_
+     - top
+     - five trials on the wider partition, to global route: chains stitched before or after global placement, wirelength-driven or timing-driven placement; timing-driven with the chains stitched after it taken
+     - −440 ps (stopped), −160.7, −111.6 (stopped), +20.0 and −89.0 ps at global route
+     - not read
+     - not read
+     - 0 in each (11 to 27 extra rounds, 573.3 to 940.9 mm)
+     - not routed
+     - top die 501.004 um x 250.502 um
+   * - `top on the repaired RTL, chains stitched after timing-driven placement <2026-12-24-scc_top-stitch-and-placement.rst>`_
+     - partition
+     - partition core widened to 109.296 um x 72.36 um, from synthesis through the ECO and sign-off; SIGNOFF FAIL on the goals check (die 8,203.8 um2 against 7,930) and the recorded figures; utilization 53.7% placed and 55.8% final; undone
+     - +158.2 ps
+     - 0
+     - +20.1 ps
+     - 0
+     - 0 after detailed routing
+     - die 8,203.8 um2
    * - `both levels rebuilt on the repaired crossing and flush scheduler <2026-12-23-crossing-scheduler-rebuild.rst>`_
      - partition
      - rebuild from synthesis through the ECO, sign-off and measurements; SIGNOFF FAIL on mutants (22 of 30, 13 of 20) and the recorded figures; utilization 57.3% final (fails)

@@ -8,7 +8,7 @@ The routed top of release 1.5: eight partitions in two rows of four, the spine b
 
 **Release 1.5, made from commit `77c2657`, was signed off at both levels (SIGNOFF PASS); the RTL has changed since, and the current RTL is not signed off.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
 
-**The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan). The first layout of this RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst), not a `make signoff` run) passes the partition's layout and timing checks (setup +150.7 ps at SS, hold +20.8 ps at FF), but the partition misses its mutants bars (22 of 30 and 13 of 20 caught) and its utilization tolerance (57.3% final), and the top misses setup at SS (−52.7 ps on a path across the spine), port skew (63.8 ps), clock slew at TT (63.6 ps) and the slew limit of three scan-enable buffers. Each miss stands in `signoff/pending`. The figures in the table below are those of release 1.5 and of the top rebuilds of 2026-12-23 on the RTL before the repairs, except where a row names the rebuild on the repaired RTL.
+**The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan). It is not signed off: no `make signoff` has run on it. Its partition ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)) ends in SIGNOFF PASS (28 checks, setup +150.7 ps at SS, hold +20.8 ps at FF) and misses the project's utilization tolerance (57.3% final against 54% within 3 points), which a larger core cannot mend because the locked limits cap its die at 7,930 um2. The latest top ([run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)), with its scan chains stitched after timing-driven global placement, passes every check of its sign-off but `core_clk` port skew (63.0 ps against 55.6 ps on two QDR write-address registers): setup +35.9 ps at SS, hold +3.8 ps at FF, clock slew at TT 34.8 ps, DRC, LVS and IR drop (1.69%). Of its measurements the stage margin and flat timing pass and the RC correlation fails (largest error 10.19% on two paths). Each miss stands in `signoff/pending`. The figures in the table below are those of release 1.5 and of the top rebuilds of 2026-12-23 on the RTL before the repairs, except where a row names a run on the repaired RTL.
 
 **Since release 1.5**, besides the RTL, the fast partition view carries the early arrival on its clocked outputs, the partition views hold each data input to 80 ps of transition and take its setup constraints there, the top's estimates read a layer table fitted on the top, flat timing reads one flat SPEF in which the nets across the partition pins keep their wire, and a port register far after the clock's mean gets a leaf of its own. The latest top rebuild with these changes ([run record](runs/2026-12-23-scc_top-input-limit.rst), on release 1.5's partition) passes port skew (33.1 ps against 55.6 ps), flat timing at SS and FF (setup +17.3 ps at SS, hold +3.2 ps at FF) and the stage margin, and its sign-off fails on the clock slew of one pin at TT (60.328 ps against 60); the top's RC correlation reads 16.29% largest. These runs are not releases; no `make signoff` has run on these changes, and they were made on the RTL before the repairs.
 
@@ -16,21 +16,21 @@ The routed top of release 1.5: eight partitions in two rows of four, the spine b
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); on the repaired RTL partition +150.7 ps, top −52.7 ps after the threshold ECO (fails) | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); on the repaired RTL partition +150.7 ps, top −52.7 ps in its first run and +35.9 ps in the run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS; in the top run of 2026-12-24 +3.8 ps at FF against the views, flat timing +3.9 ps at FF and +36.4 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`); on the repaired RTL partition 18.1%, top 13.6% | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; on the repaired RTL utilization 55.4% placed and 57.3% final (fails the project's tolerance of 3 points) | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`); on the repaired RTL partition 18.1%, top 13.6%, and top 8.1% in the run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; on the repaired RTL utilization 55.4% placed and 57.3% final (fails the project's tolerance of 3 points); a core of 109.296 x 72.36 um read 53.7% and 55.8% but its die of 8,203.8 um2 fails the locked limit of 7,930 um2 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis; 11,642 on the repaired RTL | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV); on the repaired RTL partition 0.27%, top 1.70% | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV); on the repaired RTL partition 0.27%, top 1.70%, and 1.69% in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes), and 4.78% and 10.19% in the top run of 2026-12-24 (fails, 2 paths over 10%) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps), and +22.8 ps and +35.9 ps in the top run of 2026-12-24 (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions); on the repaired RTL partition 99.2% and 100%, top 99.4% and 99.7% (that run's sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW, and 154.31 mW in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -45,12 +45,12 @@ Figures at the SS corner rest on the register files' typical-only timing view wi
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It makes the kit (`make kit`) first and then runs four groups side by side (`mk/ci_groups.sh`):
 
-- the partition's synthesis, floorplan and placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract from that placement, the top's synthesis, floorplan and pin placement (`make ci-top-place`), the top's floorplan check on that database (`make ci-top-check`) and `signoff run --early` on the top with its pins placed and its scan chains stitched (`3_2_place_iop.odb`);
+- the partition's synthesis, floorplan and placement (`make partition`), its floorplan and scan check (`make partition-check`) and `signoff run --early` on the placed partition, then the partition's abstract from that placement, the top's synthesis, floorplan and global placement (`make ci-top-place`), the top's floorplan check on that database (`make ci-top-check`) and `signoff run --early` on the top with its pins placed and its scan chains stitched (`3_3_place_gp.odb`);
 - `signoff run signoff/scc_top.toml --only lock,design,bench,coverage,mutants`;
 - the same for `signoff/scc_partition.toml`;
 - the reStructuredText check of `doc/` and `runs/`, the reference model's worst-case traffic (`make model-reference`), the four-state simulation and the reset skew simulation with their damaged copies (`make four-state four-state-damaged reset-skew reset-skew-damaged`).
 
-It passes only if every step passes, and prints its wall time and `ci: N passed, N failed`. The flow group and the top's mutants take about equally long and set the time. The flow group's steps add up to 724 s when each is run alone on four cores of the idle build machine:
+It passes only if every step passes, and prints its wall time and `ci: N passed, N failed`. The flow group and the top's mutants take about equally long and set the time. The flow group's steps took these times when each was run alone on four cores of the idle build machine, before the top's global placement joined its step:
 
 | step | time |
 | --- | --- |
@@ -59,10 +59,10 @@ It passes only if every step passes, and prints its wall time and `ci: N passed,
 | `make partition-check` | 14 s |
 | `signoff run --early` on the partition | 40 s |
 | partition abstract | 34 s |
-| top synthesis, floorplan, global placement without pins and pin placement | 78 s, 88 s, 68 s |
+| top synthesis, floorplan and global placement | not timed alone; 358 s in the CI run of `a3c813a` below |
 | `signoff run --early` on the top | 51 s |
 
-A run of `.ci/run` from a fresh clone with an empty HOME, with every group held to the same four cores while other jobs loaded the machine, took 1,714 s (13 passed, 0 failed). Its flow group took 1,705 s and the top's function group 1,590 s. A fresh clone of commit `98c7696` with an empty HOME took 1,012 s (14 passed, 0 failed), with one sign-off run on five other cores. A fresh clone of commit `6ec09fd`, on a machine about twice as fast, took 766 s (16 passed, 0 failed) with no other job running.
+A run of `.ci/run` from a fresh clone with an empty HOME, with every group held to the same four cores while other jobs loaded the machine, took 1,714 s (13 passed, 0 failed). Its flow group took 1,705 s and the top's function group 1,590 s. A fresh clone of commit `98c7696` with an empty HOME took 1,012 s (14 passed, 0 failed), with one sign-off run on five other cores. A fresh clone of commit `6ec09fd`, on a machine about twice as fast, took 766 s (16 passed, 0 failed) with no other job running. A fresh clone of commit `a3c813a`, whose top is placed globally in CI, took 987 s (16 passed, 0 failed), held to ten cores while the top's flow ran beside it.
 
 The top is placed globally in CI and not legalized. Its floorplan check needs the ports on their edges and the scan chains stitched, which the flow does after global placement, so CI runs the check on the globally placed database (`3_3_place_gp.odb`). The cells there are placed globally and not yet on the rails, so CI sets `CHECK_FLOORPLANNING=1`, which leaves them out of the supply check (`check_power_grid -floorplanning`). The partition is placed in full, because on its global placement the check found 644 cells in the macro halos and failed the supply check on both nets.
 
@@ -84,11 +84,11 @@ Three simulations check what the sign-off run does not cover. `make ci` runs the
 
 | chain | clock | flops | inverting stages | `scan_out` |
 | --- | --- | --- | --- | --- |
-| partition `scan_in` to `scan_out` | `core_clk` | 1,416 | 1,416 | true |
-| top `scan_in[0]` to `scan_out[0]` | `core_clk` | 16,797 (5,469 top flops and 8 x 1,416) | 16,797 | inverted |
-| top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 104 | 104 | true |
+| partition `scan_in` to `scan_out` | `core_clk` | 1,485 | 1,485 | inverted |
+| top `scan_in[0]` to `scan_out[0]` | `core_clk` | 17,350 (5,470 top flops and 8 x 1,485) | 17,350 | true |
+| top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 111 | 111 | inverted |
 
-The chain lengths are those of release 1.5's placed databases; `make scan-shift` has not run on the repaired RTL, whose crossing and scheduler have more flops. `make scan-shift` passed on both levels in both release runs, with 0 of 256 bits wrong on every chain, and chain 0 of the top leading with the partitions. The top's simulation took 3,909 s on one core in release 1.0. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the placed databases of the top run of 2026-12-24 on the repaired RTL ([run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)) and its partition. `make scan-shift` passed there on both levels, with 0 of 256 bits wrong on every chain and chain 0 of the top leading with the partitions, as it did in every release run. The top's simulation took 3,058 s on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make reset-skew` simulates `scc_top` in Icarus Verilog with the crossing's request and held registers taking the mgmt reset 60 ps after the other mgmt registers, as a skewed reset net would deliver it, and `mgmt_rst_n` falling 30 ps before the edge 1 to 4 edges after a command's take. The command must run exactly once, and an earlier clear must not run again. Zero-delay simulation applies a reset to every register on one edge, so this is the only check of the mgmt reset's registering.
 
@@ -145,12 +145,7 @@ Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both lev
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- On the repaired RTL ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)): the partition's final utilization (57.3% against 54% within 3 points), and at the top setup at SS (−52.7 ps, `u_writeback/response_part[1]` to the pending list's head, through nine wire buffers), `core_clk` port skew (63.8 ps), clock slew at TT (63.6 ps), the slew of three scan-enable buffer inputs (335 ps against 320) and the stage margin (33.0 ps). Neither level is signed off on this RTL.
-
-- The top's stage margin: 21.2 ps against 20 in releases 1.4 and 1.5, caused by the partition-fitted layer table (the top's M4 and M6 wires extract 12% and 29% higher, [release 1.5](runs/2026-12-22-release-1.5.rst)). With the top's own table the top rebuild of 2026-12-23 passes (1.0 ps); a clean `make signoff` has not repeated it.
-- Flat timing of both levels: the top rebuild of 2026-12-23 missed setup at SS by 11.4 ps into `u_part7`, behind a top buffer that drove the pin of all eight partitions (289 of 408 partition data inputs read over 40 ps of transition, the worst about 1 ns, which the views named no limit for). With the views holding each data input to 80 ps, the next rebuild passes flat timing (setup +17.3 ps at SS, hold +3.2 ps at FF); a clean `make signoff` has not repeated it ([input limits](runs/2026-12-23-scc_top-input-limit.rst)).
-- `core_clk` port skew: 63.3 ps in the top rebuild of 2026-12-23 on one QDR register hung 118 um from its strip column; with the late-register step it passes at 33.1 ps, and its pending row is removed; a clean `make signoff` has not repeated it.
-- Clock slew at TT at the top: 60.328 ps against 60 on one pending-list register (`u_writeback/u_pending/g_entry[24].partial[78]`) in the rebuild with input-limited views; not yet read to its cause.
+- On the repaired RTL, which no `make signoff` has built: the partition's final utilization (57.3% against 54% within 3 points; a larger core fails the locked die limit, [run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)), and at the top `core_clk` port skew (63.0 ps against 55.6 ps on two QDR write-address registers whose strip column came late). The top's setup, clock slew at TT and scan-enable slew, open after the first run on this RTL, pass in the run of 2026-12-24, and so do its stage margin and flat timing; a clean `make signoff` has not repeated them.
 - RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
