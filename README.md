@@ -62,7 +62,7 @@ It passes only if every step passes, and prints its wall time and `ci: N passed,
 | top synthesis, floorplan and global placement | not timed alone; 358 s in the CI run of `a3c813a` below |
 | `signoff run --early` on the top | 51 s |
 
-A run of `.ci/run` from a fresh clone with an empty HOME, with every group held to the same four cores while other jobs loaded the machine, took 1,714 s (13 passed, 0 failed). Its flow group took 1,705 s and the top's function group 1,590 s. A fresh clone of commit `98c7696` with an empty HOME took 1,012 s (14 passed, 0 failed), with one sign-off run on five other cores. A fresh clone of commit `6ec09fd`, on a machine about twice as fast, took 766 s (16 passed, 0 failed) with no other job running. A fresh clone of commit `a3c813a`, whose top is placed globally in CI, took 987 s (16 passed, 0 failed), held to ten cores while the top's flow ran beside it.
+A run of `.ci/run` from a fresh clone with an empty HOME, with every group held to the same four cores while other jobs loaded the machine, took 1,714 s (13 passed, 0 failed). Its flow group took 1,705 s and the top's function group 1,590 s. A fresh clone of commit `98c7696` with an empty HOME took 1,012 s (14 passed, 0 failed), with one sign-off run on five other cores. A fresh clone of commit `6ec09fd`, on a machine about twice as fast, took 766 s (16 passed, 0 failed) with no other job running. A fresh clone of commit `a3c813a`, whose top is placed globally in CI, took 987 s (16 passed, 0 failed), held to ten cores while the top's flow ran beside it. A fresh clone of commit `5182de4` with an empty HOME took 926 s (16 passed, 0 failed) with no other job running.
 
 The top is placed globally in CI and not legalized. Its floorplan check needs the ports on their edges and the scan chains stitched, which the flow does after global placement, so CI runs the check on the globally placed database (`3_3_place_gp.odb`). The cells there are placed globally and not yet on the rails, so CI sets `CHECK_FLOORPLANNING=1`, which leaves them out of the supply check (`check_power_grid -floorplanning`). The partition is placed in full, because on its global placement the check found 644 cells in the macro halos and failed the supply check on both nets.
 
