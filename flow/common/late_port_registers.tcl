@@ -6,21 +6,24 @@
 # Delaying the early port registers (the step before this one) cannot help a late one: in the top
 # rebuild of 2026-12-23 the QDR register u_writeback/u_qdr/beat_data[7] hung alone on a far-leaf
 # buffer behind two wire buffers, 118 um from its strip column, and came 63.3 ps after the mean at
-# SS once extracted, against the 55.6 ps that sign-off allows. The placement estimate at the clock
-# tree read the strip's leaves about 1.9 times as late as extraction did (beat_data[7] +119.0 ps
-# against +63.3 ps, the next leaf +55.8 ps against +30.0 ps), so the step is triggered on the
-# estimate well above the target: the early step's 25 ps would have moved 130 registers that
-# extraction puts within 30 ps of the mean. A candidate leaf is a net of the clock's own tree (from
-# its source through buffers and inverters only, so that no register changes its gate), of the same
-# polarity as the register's present net, with fewer than PORT_LEAF_LOADS loads, its registers'
-# mean within PORT_LEAF_WINDOW ps of the clock's mean, and a register within PORT_LEAF_REACH_UM (the
-# wire length above which the clock hook buffers a clock wire). The register gets a copy of the
+# SS once extracted, against the 55.6 ps that sign-off allows. With the top's own layer table the
+# placement estimate at the clock tree follows extraction at the port registers: in the top run of
+# 2026-12-24 extraction read them 30.5 ps earlier to 11.6 ps later than the estimate (median 9.9 ps
+# earlier), and the only two over the limit, u_writeback/u_qdr/qdr_wr_addr[10] and [11], read
+# +51.4 ps on the estimate and +63.0 ps extracted, while the next read +40.9 and +36.8 ps. The step
+# is therefore triggered at 45 ps on the estimate, and a moved register must come within 30 ps, so
+# that the estimate's largest under-read still leaves it inside the limit.
+#
+# A candidate leaf is a net of the clock's own tree (from its source through buffers and inverters
+# only, so that no register changes its gate), of the same polarity as the register's present net,
+# with fewer than PORT_LEAF_LOADS loads, its registers' mean within PORT_LEAF_WINDOW ps of the
+# clock's mean, and a register within PORT_LEAF_REACH_UM (the wire length above which the clock
+# hook buffers a clock wire). The register gets a copy of the
 # nearest candidate's leaf buffer at its own place, fed from the same net as that buffer, so that it
 # becomes one more leaf beside the candidate's and keeps the clock slew of a leaf: hung directly on
 # a leaf 50 um away, it would carry that wire at its clock pin. The candidates are tried in turn on
-# the placement estimate, and a copy stays only if the register then lies within TARGET of the mean
-# (the strip leaves that the estimate put 55.8 ps late came out 30.0 ps late once extracted);
-# otherwise the copy goes and the register goes back to its own net. A feed net with
+# the placement estimate, and a copy stays only if the register then lies within TARGET of the mean.
+# Otherwise the copy goes and the register goes back to its own net. A feed net with
 # PORT_LEAF_LOADS loads or more is passed over (sign-off's fanout limit is 32). Clock cells that a
 # move leaves without loads are removed. Registers behind a clock gate are reported and left.
 

@@ -138,7 +138,7 @@ puts "post cts: $swapped clock-tree cells swapped to the clock cell list"
 # sign-off holds registers on port paths within 5% of the period of the clock's mean latency at every
 # corner, and the event-port registers near the clock input came 75 ps early at SS. Their clock
 # pins get clock buffers, a leaf at a time, until each is within 25 ps of the mean at the slow corner,
-# and a port register more than 75 ps after the mean gets a leaf of its own beside a nearby one
+# and a port register more than 45 ps after the mean gets a leaf of its own beside a nearby one
 # (late_port_registers.tcl).
 set port_buffers 0
 if {[env_var_exists_and_non_empty CLOCK_PORT_BUFFER]} {
@@ -178,7 +178,7 @@ foreach clock_object [all_clocks] {
         puts [format "post cts: %s round %d, %d port-register leaves delayed, mean %.1f ps" $clock $round [dict size $early] $mean]
     }
     # and a late one gets a leaf of its own beside a nearby leaf nearer the mean
-    pull_late_port_registers $block $clock $port_registers 75 45
+    pull_late_port_registers $block $clock $port_registers 45 30
 }
 }
 
