@@ -8,11 +8,11 @@
 # buffer behind two wire buffers, 118 um from its strip column, and came 63.3 ps after the mean at
 # SS once extracted, against the 55.6 ps that sign-off allows. With the top's own layer table the
 # placement estimate at the clock tree follows extraction at the port registers: in the top run of
-# 2026-12-24 extraction read them 30.5 ps earlier to 11.6 ps later than the estimate (median 9.9 ps
-# earlier), and the only two over the limit, u_writeback/u_qdr/qdr_wr_addr[10] and [11], read
-# +51.4 ps on the estimate and +63.0 ps extracted, while the next read +40.9 and +36.8 ps. The step
-# is therefore triggered at 45 ps on the estimate, and a moved register must come within 30 ps, so
-# that the estimate's largest under-read still leaves it inside the limit.
+# 2026-12-24 extraction read them 21.5 ps earlier to 14.5 ps later than the estimate (8.1 ps
+# earlier on average), and the only two over the limit, u_writeback/u_qdr/qdr_wr_addr[10] and
+# [11], read +48.6 ps on the estimate and +63.0 ps extracted. The step is therefore triggered 10 ps short of
+# sign-off's limit on the estimate (45.6 ps for core_clk), and a moved register must come within
+# 25 ps short of it, so that an under-read of that size still leaves it inside the limit.
 #
 # A candidate leaf is a net of the clock's own tree (from its source through buffers and inverters
 # only, so that no register changes its gate), of the same polarity as the register's present net,

@@ -138,8 +138,8 @@ puts "post cts: $swapped clock-tree cells swapped to the clock cell list"
 # sign-off holds registers on port paths within 5% of the period of the clock's mean latency at every
 # corner, and the event-port registers near the clock input came 75 ps early at SS. Their clock
 # pins get clock buffers, a leaf at a time, until each is within 25 ps of the mean at the slow corner,
-# and a port register more than 45 ps after the mean gets a leaf of its own beside a nearby one
-# (late_port_registers.tcl).
+# and a port register that comes within 10 ps of sign-off's limit after the mean gets a leaf of its
+# own beside a nearby one (late_port_registers.tcl).
 set port_buffers 0
 if {[env_var_exists_and_non_empty CLOCK_PORT_BUFFER]} {
 source [file join [file dirname [info script]] scan_util.tcl]
@@ -178,7 +178,9 @@ foreach clock_object [all_clocks] {
         puts [format "post cts: %s round %d, %d port-register leaves delayed, mean %.1f ps" $clock $round [dict size $early] $mean]
     }
     # and a late one gets a leaf of its own beside a nearby leaf nearer the mean
-    pull_late_port_registers $block $clock $port_registers 45 30
+    # sign-off allows 5% of the period, and 30 ps at least
+    set skew_limit [expr {max(0.05 * [get_property $clock_object period], 30.0)}]
+    pull_late_port_registers $block $clock $port_registers [expr {$skew_limit - 10}] [expr {$skew_limit - 25}]
 }
 }
 

@@ -22,6 +22,12 @@ export PLACE_DENSITY = 0.62
 # nets still read up to 7% over it once extracted with a 15% margin
 export CTS_CLUSTER_SIZE = 24
 export SLEW_MARGIN = 30
+# hold repair aims 15 ps past zero here, against the kit's 25. At 25 ps the scan hops took 1,177 of
+# the 1,463 hold buffers (the scan-in pins of the routed partition read 0 to 25 ps of hold slack
+# without them, most between 15 and 25), and final utilization came to 57.3%. At 15 ps a rebuild
+# took 633 hold buffers against 1,704, utilization came to 56.4% against 57.4%, and sign-off read
+# hold +11.3 ps at FF against +22.4 ps, which still covers the 4 to 6 ps that flat timing loses.
+export HOLD_MARGIN_PS = 15
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(REPO_ROOT)/flow/scc_partition/pins.tcl

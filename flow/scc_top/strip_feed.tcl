@@ -402,6 +402,65 @@ foreach entry $groups {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
     }
+
+    # an early source padded
+    # where no source comes within 10 ps of the target, the latest of the early ones is delayed by
+    # column buffers at the column's top, and kept if that comes nearer. In the top run of
+    # 2026-12-24 the QDR write-address column took the best of four sources, 118 um away, at 40.4 ps
+    # after the mean on the estimate, and extraction read its registers 17.5 ps later than the
+    # estimate, up to 63.0 ps, while a source 84 um away had read 48.2 ps early.
+    set pads {}
+    set early {}
+    foreach result $results {
+        if {[lindex $result 3] < $wanted} {
+            lappend early $result
+        }
+    }
+    if {[lindex $best 0] >= 10 && [llength $early]} {
+        set base [lindex [lsort -real -index 3 $early] end]
+        lassign [lindex $base 2] d net inst x y source_arrival
+        set lead [strip_lead $block $column_master $lead $net $x $y $channel $top $step ${label}_pad]
+        set padded_error [lindex $base 0]
+        set previous [lindex $lead end]
+        while {[llength $pads] < 8} {
+            set pad [odb::dbInst_create $block $column_master clkbuf_strip_pad_${label}_[llength $pads]]
+            set pad_net [odb::dbNet_create $block clknet_strip_pad_${label}_[llength $pads]]
+            $pad_net setSigType CLOCK
+            [$pad findITerm A] connect $previous
+            [$pad findITerm Y] connect $pad_net
+            $pad setLocation $channel $top
+            $pad setPlacementStatus PLACED
+            [$first findITerm A] connect $pad_net
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set arrived [strip_mean $registers]
+            if {abs($arrived - $wanted) >= $padded_error} {
+                [$first findITerm A] connect $previous
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $pad_net
+                break
+            }
+            set padded_error [expr {abs($arrived - $wanted)}]
+            lappend pads $pad_net
+            set previous $pad_net
+            if {$arrived >= $wanted} break
+        }
+        if {$padded_error < [lindex $best 0]} {
+            set chosen [lindex $base 2]
+        } else {
+            foreach pad_net $pads {
+                set pad [[$pad_net getFirstOutput] getInst]
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $pad_net
+            }
+            set pads {}
+            lassign $chosen d net inst x y source_arrival
+            set lead [strip_lead $block $column_master $lead $net $x $y $channel $top $step ${label}_best]
+            [$first findITerm A] connect [lindex $lead end]
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
     set sum 0.0
     set low inf
     set high -inf
@@ -413,8 +472,8 @@ foreach entry $groups {
         set high [expr {max($high, $arrival)}]
     }
     set arrived [expr {$sum / [llength $registers]}]
-    lappend report [format "strip feed: %s column at x %.1f um, %d buffers and %d lead buffers, %d leaves, %d registers, from %s after %d tries, %.1f to %.1f ps against mean %.1f" \
-        $strip [expr {$channel / double($dbu)}] [expr {$hops + 1}] [expr {[llength $lead] - 1}] [llength $members] [llength $registers] \
+    lappend report [format "strip feed: %s column at x %.1f um, %d buffers, %d lead buffers and %d pads, %d leaves, %d registers, from %s after %d tries, %.1f to %.1f ps against mean %.1f" \
+        $strip [expr {$channel / double($dbu)}] [expr {$hops + 1}] [expr {[llength $lead] - 1}] [llength $pads] [llength $members] [llength $registers] \
         [[lindex $chosen 1] getName] [llength $results] [expr {$low - $mean}] [expr {$high - $mean}] $mean]
     incr columns
 }
