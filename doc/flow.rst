@@ -415,7 +415,7 @@ Clock tree
 
 ``pre_cts.tcl`` takes the register files' clock pins off the clock before the tree is built, because the tree builder would give the macros a tree of their own and clock them far ahead of the flops. At the top, ``flow/scc_top/post_cts.tcl`` first merges the gated trees of every clock gate that reaches more than ``CLOCK_GATE_MERGE_SINKS`` registers, which are the pending list's 32 entry gates. The first gate's tree is clocked from that gate's clock input and runs ungated. Each leaf net of every gate's tree gets a gate of its own (``CLOCK_GATE_LEAF_MASTER``) and a leaf buffer behind it (``CLOCK_GATE_LEAF_BUFFER``) at the centre of the leaf's registers. A leaf with a register further than ``CLOCK_GATE_LEAF_REACH_UM`` from that centre is first halved across its longer side, as often as needed, and each part gets its own gate and buffer, because the entries' leaves spread up to 81 um and a register 34 um from its buffer read 63.6 ps of clock slew at TT against 60. The gate takes the old gate's enable and scan enable and is clocked from the nearest leaf of the shared tree. The old gates and the other 31 trees are removed, and so is each clock buffer that this leaves without a load. A shared leaf loses its dummy loads, and one with more than ``CLOCK_GATE_LEAF_FANOUT`` gates is split among copies of its buffer on the same input. The gates on one shared leaf (or copy) take their scan enable through one ``CLOCK_GATE_SCAN_BUFFER``, which reads the net of the ``scan_en`` buffer tree whose driver stands nearest, and a scan-enable buffer left without loads is removed. Fed from one of its own gates' old nets, eight buffers shared one net up to 80 um from its driver, and three of them read up to 344 ps of slew after routing against 320 ps, although the global-route estimate had read 213 ps. The shared tree's input then moves to the net on the path that fed the first gate whose latency brings the gated registers closest to the others' mean at the slow corner (see the specification, section Clocking).
 
-At the top, ``flow/scc_top/strip_feed.tcl`` then feeds the south and north strips through columns of clock buffers of their own (``CLOCK_STRIP_BUFFER``). The tree builder roots ``core_clk`` in the spine and reaches the strips over the partitions, and its wire repair and ``repair_clock_nets`` string wire buffers along those wires after the tree has been balanced. In release 1.2 the QDR registers at the east end of the south strip sat behind six such buffers in series and a north-strip leaf behind a 78 um wire across ``u_part2``, and port registers came up to 135.8 ps after the mean latency at SS against the port-skew limit of 55.6 ps. The hook takes every leaf of ``core_clk``'s own tree (``CLOCK_STRIP_CLOCK``, traced from its port through buffers and inverters, ahead of any clock gate) whose registers all lie outside the spine band (partition clock pins excepted), sorts those in a strip by x into groups of at most ``CLOCK_STRIP_GROUP_LEAVES`` leaves within ``CLOCK_STRIP_GROUP_UM``, and gives each group a column: from the top of a channel down the channel and along the strip to the group's centre, with a buffer at each end (``CLOCK_STRIP_END_BUFFER`` at the strip end) and at least one every ``CLOCK_STRIP_STEP_UM``. The channel is the one on the shortest way from the root's x (the tree net of earliest arrival) to the group's centre, and of those the nearest to the centre; in release 1.3 the nearest channel alone sent the group between x = 285 and 333 um down the channel beyond it, about 110 um further, and that group came last (65.9 to 73.9 ps after the mean on the placement estimate). Leaves in a channel rather than in a strip form groups of their own, whose columns end in the channel. Each column takes its input from a net of the same tree's levels within ``CLOCK_STRIP_REACH_UM`` of its top, joined by lead buffers no more than a step apart: the nearest first, then up to three others picked by predicted arrival, each timed on the placement estimate, and the one whose registers come nearest ``CLOCK_STRIP_TARGET_PS`` from the mean latency at the slow corner stays. The old feeds that this leaves without loads are removed with their dummy loads. The hook prints each column's source, buffer count and the spread of its registers against the mean.
+At the top, ``flow/scc_top/strip_feed.tcl`` then feeds the south and north strips through columns of clock buffers of their own (``CLOCK_STRIP_BUFFER``). The tree builder roots ``core_clk`` in the spine and reaches the strips over the partitions, and its wire repair and ``repair_clock_nets`` string wire buffers along those wires after the tree has been balanced. In release 1.2 the QDR registers at the east end of the south strip sat behind six such buffers in series and a north-strip leaf behind a 78 um wire across ``u_part2``, and port registers came up to 135.8 ps after the mean latency at SS against the port-skew limit of 55.6 ps. The hook takes every leaf of ``core_clk``'s own tree (``CLOCK_STRIP_CLOCK``, traced from its port through buffers and inverters, ahead of any clock gate) whose registers all lie outside the spine band (partition clock pins excepted), sorts those in a strip by x into groups of at most ``CLOCK_STRIP_GROUP_LEAVES`` leaves within ``CLOCK_STRIP_GROUP_UM``, and gives each group a column: from the top of a channel down the channel and along the strip to the group's centre, with a buffer at each end (``CLOCK_STRIP_END_BUFFER`` at the strip end) and at least one every ``CLOCK_STRIP_STEP_UM``. The channel is the one on the shortest way from the root's x (the tree net of earliest arrival) to the group's centre, and of those the nearest to the centre; in release 1.3 the nearest channel alone sent the group between x = 285 and 333 um down the channel beyond it, about 110 um further, and that group came last (65.9 to 73.9 ps after the mean on the placement estimate). Leaves in a channel rather than in a strip form groups of their own, whose columns end in the channel. Each column takes its input from a net of the same tree's levels within ``CLOCK_STRIP_REACH_UM`` of its top, joined by lead buffers no more than a step apart: the nearest first, then up to three others picked by predicted arrival, each timed on the placement estimate, and the one whose registers come nearest ``CLOCK_STRIP_TARGET_PS`` from the mean latency at the slow corner stays. Where none comes within 10 ps of the target, the latest source that arrives early gets up to eight column buffers in series at the column's top, one at a time, and stays if that comes nearer. The sources stand at discrete levels of the tree, 15 to 70 ps apart in arrival, so the best of four tries could end 30 ps from the target. In the top run of 2026-12-24 the QDR write-address column took a source 118 um away at +40.4 ps on the estimate, and extraction read its registers 17.5 ps later than the estimate, up to +63.0 ps against the port-skew limit of 55.6 ps. On the same placement the padded search takes a source 34 um away with one buffer (+5.0 to +13.7 ps), and all ten columns come within 0.7 to 24.6 ps of the mean. The old feeds that this leaves without loads are removed with their dummy loads. The hook prints each column's source, buffer count and the spread of its registers against the mean.
 
 ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following in order:
 
@@ -424,7 +424,7 @@ ORFS's repair after the tree is skipped, and ``post_cts.tcl`` does the following
 3. Clock wires over 60 um are buffered (``repair_clock_nets -max_wire_length 60``).
 4. At the top, a leaf whose driver stands over 20 um from the centre of its registers, even a single one, gets a ``BUFx12f`` at that centre (``CLOCK_LEAF_BUFFER``). This kept the parser's clock pins under the 60 ps slew limit at TT. Single registers count since a top run in which step 5 turned a ``BUFx6f`` wire buffer 30 um from one register into its LVT cell read 91.8 ps there.
 5. Every cell of a clock tree outside the clock cell list is swapped to the LVT cell of the same function and drive (``flow/common/clock_tree.tcl``).
-6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows. A port register more than 75 ps after the mean on the placement estimate then gets a leaf of its own beside a nearby one (``flow/common/late_port_registers.tcl``). A candidate is a leaf net of the clock's own tree, traced from the clock's source through buffers and inverters so that no register changes its gate, of the register's polarity, with its registers' mean within 15 ps of the clock's mean and a register within 60 um. The register gets a copy of the candidate's leaf buffer at its own place, fed from the net that feeds that buffer (passed over when that net has 30 loads or more), so that it keeps the clock slew of a leaf. The nearest four candidates are tried in turn on the placement estimate, and a copy stays only when the register then lies within 45 ps of the mean on the estimate (about 24 ps extracted, by the ratio below); the clock cells that the move empties are removed. In the top rebuild of 2026-12-23 the one register over sign-off's limit (``u_writeback/u_qdr/beat_data[7]``, 63.3 ps after the mean at SS against 55.6 ps) hung alone on a far-leaf buffer behind two wire buffers, 118 um from its strip column, which no delay on the early registers mends. The trigger lies well above the 25 ps of the early step because the placement estimate at the clock tree read the strip's leaves about 1.9 times as late as extraction did (``beat_data[7]`` +119.0 ps against +63.3 ps, the next leaf +55.8 ps against +30.0 ps); at 25 ps a first form of the step, which hung the registers directly on a candidate leaf, moved the first of 130 registers, some onto a leaf 53 um away, at about 50 s a register, and at 75 ps that form found one candidate for ``beat_data[7]`` and no move that served. With the copy, that candidate (``clkbuf_leaf_87_core_clk_regs``, 45.4 um away) took the register from +105.4 to +29.1 ps on the estimate, which a target of 25 ps had refused. An earlier form of the step, which gave each late leaf a buffer of its own fed further up the tree, moved the mean 54 ps and was taken out (run record "Late port-register leaves").
+6. At the top, port registers, found by tracing the data ports through logic to the registers, get a ``BUFx4`` on their leaf while they are more than 25 ps ahead of their clock's mean latency at the slow corner (``CLOCK_PORT_BUFFER``, up to four rounds). This kept the event-port registers within the port skew that sign-off allows. A port register that comes within 10 ps of sign-off's port-skew limit after the mean on the placement estimate (5% of the period and at least 30 ps, so 45.6 ps for ``core_clk``) then gets a leaf of its own beside a nearby one (``flow/common/late_port_registers.tcl``). A candidate is a leaf net of the clock's own tree, traced from the clock's source through buffers and inverters so that no register changes its gate, of the register's polarity, with its registers' mean within 15 ps of the clock's mean and a register within 60 um. The register gets a copy of the candidate's leaf buffer at its own place, fed from the net that feeds that buffer (passed over when that net has 30 loads or more), so that it keeps the clock slew of a leaf. The nearest four candidates are tried in turn on the placement estimate, and a copy stays only when the register then lies 25 ps inside the limit on the estimate; the clock cells that the move empties are removed. In the top rebuild of 2026-12-23 the one register over sign-off's limit (``u_writeback/u_qdr/beat_data[7]``, 63.3 ps after the mean at SS against 55.6 ps) hung alone on a far-leaf buffer behind two wire buffers, 118 um from its strip column, which no delay on the early registers mends. With the partition's layer table the placement estimate read the strip's leaves about 1.9 times as late as extraction did (``beat_data[7]`` +119.0 ps against +63.3 ps), and the step was triggered at 75 ps. With the top's own table the estimate follows extraction more closely: in the top run of 2026-12-24 extraction read the port registers 21.5 ps earlier to 14.5 ps later than the estimate at the end of the clock tree, and the two over the limit (``u_writeback/u_qdr/qdr_wr_addr[10]`` and ``[11]``, +63.0 ps extracted) read +48.6 ps on the estimate, under that trigger. The trigger and target now leave 10 and 25 ps for the estimate's under-read, and they follow each clock's own limit, so ``mgmt_clk``'s port registers, which have 200 ps, stay where the tree put them. An earlier form of the step, which gave each late leaf a buffer of its own fed further up the tree, moved the mean 54 ps and was taken out (run record "Late port-register leaves").
 7. At the top, each partition's clock pin gets up to eight ``BUFx4`` until its latency plus the partition's mean register latency is less than 10 ps short of the top's mean register latency at the slow corner.
 8. Setup and hold are repaired to the clock-tree margins, with the buffer limit raised to 60% of the instances, because each scan hop needs a hold buffer at this margin. A second hold pass follows when hold is still negative.
 9. The cells are legalized, and the stage stops if a clock-tree cell is still outside the clock cell list.
@@ -691,7 +691,7 @@ The setup margins are the values of the first flow commit, and the table of vers
 
 The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 
-The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed partition has been positive (+10.8 to +23.4 ps). The top read +14.7 ps in its rebuilt run, but −1.6 ps and −19.9 ps at FF in releases 1.1 and 1.2, on QDR input registers whose capture clock arrives late; that is a clock miss, not a margin miss (see the port skew in ``signoff/pending``).
+The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed partition has been positive (+10.8 to +23.4 ps). The partition now repairs to 15 ps (``HOLD_MARGIN_PS`` in its ``config.mk``). At 25 ps the scan hops took 1,177 of its 1,463 hold buffers, since its scan-in pins read 0 to 25 ps of hold slack without them, most of them between 15 and 25 ps, and its final utilization came to 57.3% against the limit of 57%. Two rebuilds of one commit at 25 and 15 ps took 1,704 and 633 hold buffers, reached 57.4% and 56.4%, and read +22.4 and +11.3 ps of hold at FF in sign-off (setup +139.3 and +162.6 ps). Flat timing reads a block's hold a few ps worse than the block alone, and the release run measures it on the full hierarchy. The top read +14.7 ps in its rebuilt run, but −1.6 ps and −19.9 ps at FF in releases 1.1 and 1.2, on QDR input registers whose capture clock arrives late; that is a clock miss, not a margin miss (see the port skew in ``signoff/pending``).
 
 Limits of version one
 ---------------------

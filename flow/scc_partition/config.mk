@@ -26,7 +26,7 @@ export SLEW_MARGIN = 30
 # the 1,463 hold buffers (the scan-in pins of the routed partition read 0 to 25 ps of hold slack
 # without them, most between 15 and 25), and final utilization came to 57.3%. At 15 ps a rebuild
 # took 633 hold buffers against 1,704, utilization came to 56.4% against 57.4%, and sign-off read
-# hold +11.3 ps at FF against +22.4 ps, which still covers the 4 to 6 ps that flat timing loses.
+# hold +11.3 ps at FF against +22.4 ps.
 export HOLD_MARGIN_PS = 15
 
 # placement
