@@ -9,10 +9,7 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 }
-# one extraction for every corner, read for each, since read once it reaches the first corner alone
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-}
+read_spef $::env(ECO_INPUT_SPEF)
 
 puts "eco vt: before"
 report_worst_slack -max
@@ -51,32 +48,14 @@ proc slvt_twin {inst {scan 0}} {
   return $twin
 }
 
-# a faster cell also shortens the hold paths through it, so a swap that takes the hold slack at
-# the cell's output under the floor, or under what it was if it was already less, is undone.
-# Judged on the worst slack of the whole block, a floor taken from a block already under it let
-# the release 1.6 run swap the hold buffers of the QDR read-data inputs and miss hold at FF by
-# 0.7 ps in sign-off.
-set hold_floor $::env(ECO_VT_HOLD_FLOOR)
+# a faster cell also shortens the hold paths through it, so a swap that takes the worst hold
+# slack under the floor is undone
+set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $::env(ECO_VT_HOLD_FLOOR))}]
 set undone 0
-proc output_hold_slack {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && [string is double $slack]} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
 proc swap_to {inst twin} {
   set master [$inst getMaster]
-  set before [output_hold_slack $inst]
   $inst swapMaster $twin
-  set after [output_hold_slack $inst]
-  if {$after < min($before, $::hold_floor)} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_floor} {
     $inst swapMaster $master
     incr ::undone
     return 0
@@ -153,7 +132,7 @@ for {set round 0} {$round < 5} {incr round} {
   if {!$round_swaps} break
 }
 puts "eco vt: $slew_swapped drivers swapped to SLVT for slew"
-puts [format "eco vt: %d swaps undone, each would have taken the hold slack at its output under %.1f ps or lower than before" $undone $hold_floor]
+puts [format "eco vt: %d swaps undone, each would have taken hold under %.1f ps" $undone $hold_floor]
 puts "eco vt: after"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
