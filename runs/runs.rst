@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.6 <2026-12-24-release-1.6.rst>`_
+     - partition
+     - ``make signoff`` on a clean clone of ``5d89b21`` (hold margin 15 ps); SIGNOFF PASS, 28 checks; utilization 56.4% final passes, RC correlation fails (17.57% largest)
+     - +162.6 ps extracted (+153.5 ps at global route)
+     - 0
+     - +11.3 ps
+     - 0
+     - 0; sign-off drc passes
+     - 1,725.7 um2 of cells, 12,894 cells, 664 hold buffers
+   * - `release 1.6 <2026-12-24-release-1.6.rst>`_
+     - top
+     - the same run, through the threshold ECO (1,013 cells to SLVT); SIGNOFF FAIL on hold at FF (−0.7 ps, ``qdr_rd_data[88]``), port skew 39.1 ps passes; flat hold at FF −2.8 ps, RC correlation 12.96% largest, stage margin passes
+     - +40.0 ps extracted (+20.7 ps at global route)
+     - 0
+     - −0.7 ps
+     - 0 (569.5 mm at global route)
+     - 0 after detailed routing; sign-off drc passes
+     - 5,661.5 um2 of cells, 39,913 cells, 12,801 hold buffers
    * - `top on the repaired RTL, chains stitched after timing-driven placement <2026-12-24-scc_top-stitch-and-placement.rst>`_
      - top
      - from synthesis on the partition of 2026-12-23 through the threshold ECO, sign-off and measurements; SIGNOFF FAIL on `core_clk` port skew (63.0 ps, 2 of 371 port registers) and on three pending rows that nothing failed under any more; RC correlation fails (10.19% largest), stage margin and flat timing pass

@@ -1,28 +1,28 @@
 name,figure,value
 scc_partition,bench_events_per_ns,1.7439
-scc_partition,cell_area_um2,1792.09
+scc_partition,cell_area_um2,1725.72
 scc_partition,core_area_um2,7636.65
 scc_partition,die_area_um2,7925.92
 scc_partition,excepted_endpoints,0
 scc_partition,exceptions,1
-scc_partition,hold_slack_ns,0.020763
+scc_partition,hold_slack_ns,0.011335
 scc_partition,period_ns,1.111
-scc_partition,power_mw,18.12
-scc_partition,setup_slack_ns,0.150737
+scc_partition,power_mw,18.0828
+scc_partition,setup_slack_ns,0.162561
 scc_partition,synth_cells,11642
 scc_partition,timed_endpoints,7860
-scc_partition,wire_length_um,118772
+scc_partition,wire_length_um,118590
 scc_top,bench_events_per_ns,1.7439
-scc_top,cell_area_um2,5610.18
+scc_top,cell_area_um2,5661.5
 scc_top,core_area_um2,117925
 scc_top,die_area_um2,121211
 scc_top,excepted_endpoints,260
 scc_top,exceptions,7
-scc_top,hold_slack_ns,0.003847
+scc_top,hold_slack_ns,-0.000662
 scc_top,max_delays_ns,1.111
 scc_top,period_ns,1.111
-scc_top,power_mw,154.312
-scc_top,setup_slack_ns,0.035901
+scc_top,power_mw,154.519
+scc_top,setup_slack_ns,0.039969
 scc_top,synth_cells,19108
-scc_top,timed_endpoints,25106
-scc_top,wire_length_um,508586
+scc_top,timed_endpoints,25216
+scc_top,wire_length_um,506037

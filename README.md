@@ -8,29 +8,29 @@ The routed top of release 1.5: eight partitions in two rows of four, the spine b
 
 **Release 1.5, made from commit `77c2657`, was signed off at both levels (SIGNOFF PASS); the RTL has changed since, and the current RTL is not signed off.** The release's one `make signoff` run on a clean clone ([run record](runs/2026-12-22-release-1.5.rst)) ends in SIGNOFF PASS for the partition (28 checks) and for the top (29 checks: setup +5.2 ps at SS, hold +10.4 ps at FF, `core_clk` port skew 23.5 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean). Every figure of both levels repeats release 1.4 ([run record](runs/2026-12-22-release-1.4.rst)), whose flow inputs were the same. The project's own measurements miss the RC correlation at both levels, the top's stage margin (21.2 ps against 20) and, since this run, flat timing: the flat-timing measurement had read the partition views in place of the partitions' netlists in every earlier release, and, corrected, it finds hold at FF 6.9 ps short on one path from `u_part7` into the write-back engine. Each miss stands in `signoff/pending` with its figure and cause.
 
-**The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan). It is not signed off: no `make signoff` has run on it. Its partition ([run record](runs/2026-12-23-crossing-scheduler-rebuild.rst)) ends in SIGNOFF PASS (28 checks, setup +150.7 ps at SS, hold +20.8 ps at FF) and misses the project's utilization tolerance (57.3% final against 54% within 3 points), which a larger core cannot mend because the locked limits cap its die at 7,930 um2. The latest top ([run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)), with its scan chains stitched after timing-driven global placement, passes every check of its sign-off but `core_clk` port skew (63.0 ps against 55.6 ps on two QDR write-address registers): setup +35.9 ps at SS, hold +3.8 ps at FF, clock slew at TT 34.8 ps, DRC, LVS and IR drop (1.69%). Of its measurements the stage margin and flat timing pass and the RC correlation fails (largest error 10.19% on two paths). Each miss stands in `signoff/pending`. The figures in the table below are those of release 1.5 and of the top rebuilds of 2026-12-23 on the RTL before the repairs, except where a row names a run on the repaired RTL.
+**The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan).
 
-**Since release 1.5**, besides the RTL, the fast partition view carries the early arrival on its clocked outputs, the partition views hold each data input to 80 ps of transition and take its setup constraints there, the top's estimates read a layer table fitted on the top, flat timing reads one flat SPEF in which the nets across the partition pins keep their wire, and a port register far after the clock's mean gets a leaf of its own. The latest top rebuild with these changes ([run record](runs/2026-12-23-scc_top-input-limit.rst), on release 1.5's partition) passes port skew (33.1 ps against 55.6 ps), flat timing at SS and FF (setup +17.3 ps at SS, hold +3.2 ps at FF) and the stage margin, and its sign-off fails on the clock slew of one pin at TT (60.328 ps against 60); the top's RC correlation reads 16.29% largest. These runs are not releases; no `make signoff` has run on these changes, and they were made on the RTL before the repairs.
+**Release 1.6, made from commit `5d89b21` with `make signoff` on a clean clone, is the first on the current RTL, and its top is not signed off.** The partition ends in SIGNOFF PASS (28 checks, setup +162.6 ps at SS, hold +11.3 ps at FF, utilization 56.4% final). The top ends in SIGNOFF FAIL on one path, hold at FF −0.7 ps from `qdr_rd_data[88]` into `u_writeback/u_qdr/beat_data[88]`, whose hold buffers the threshold ECO swapped to SLVT. Every other check passes: setup +40.0 ps at SS, `core_clk` port skew 39.1 ps against 55.6 ps, IR drop 1.69%, DRC and LVS ([run record](runs/2026-12-24-release-1.6.rst)). Of the project's own measurements the stage margin passes at both levels, flat timing fails at FF on the same QDR read-data inputs (−2.8 ps), and the RC correlation fails at both levels. Each miss stands in `signoff/pending`. The figures in the table below are those of release 1.5 on the RTL before the repairs, except where a row names release 1.6 or another run on the repaired RTL.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); on the repaired RTL partition +150.7 ps, top −52.7 ps in its first run and +35.9 ps in the run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
-| hold at SS and FF | ≥ 0 | partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS; in the top run of 2026-12-24 +3.8 ps at FF against the views, flat timing +3.9 ps at FF and +36.4 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); release 1.6 partition +162.6 ps, top +40.0 ps | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| hold at SS and FF | ≥ 0 | release 1.6: partition +11.3 ps at FF; top −0.7 ps at FF on `qdr_rd_data[88]` (fails), +7.1 ps at SS; flat timing −2.8 ps at FF (fails). Release 1.5: partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS; in the top run of 2026-12-24 +3.8 ps at FF against the views, flat timing +3.9 ps at FF and +36.4 ps at SS | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | SLVT share of instances | ≤ 35% | partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`); on the repaired RTL partition 18.1%, top 13.6%, and top 8.1% in the run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; on the repaired RTL utilization 55.4% placed and 57.3% final (fails the project's tolerance of 3 points); a core of 109.296 x 72.36 um read 53.7% and 55.8% but its die of 8,203.8 um2 fails the locked limit of 7,930 um2 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; release 1.6 55.3% placed and 56.4% final, with hold repaired to 15 ps (57.3% final on the repaired RTL at 25 ps) | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis; 11,642 on the repaired RTL | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV); on the repaired RTL partition 0.27%, top 1.70%, and 1.69% in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
-| RC correlation | 5% mean, 10% max | partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes), and 4.78% and 10.19% in the top run of 2026-12-24 (fails, 2 paths over 10%) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps), and +22.8 ps and +35.9 ps in the top run of 2026-12-24 (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.22% (1.5 mV); top 1.68% (11.8 mV); release 1.6 top 1.69%; on the repaired RTL partition 0.27%, top 1.70%, and 1.69% in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| RC correlation | 5% mean, 10% max | release 1.6 partition 7.68% mean and 17.57% largest, top 7.29% and 12.96% (both fail); partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes), and 4.78% and 10.19% in the top run of 2026-12-24 (fails, 2 paths over 10%) | [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | release 1.6 partition +153.5 ps at global route and +162.6 ps extracted, top +20.7 ps and +40.0 ps (both pass); partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps), and +22.8 ps and +35.9 ps in the top run of 2026-12-24 (passes) | [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions); on the repaired RTL partition 99.2% and 100%, top 99.4% and 99.7% (that run's sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| power | recorded | partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW, and 154.31 mW in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
+| power | recorded | release 1.6 partition 18.08 mW, top 154.52 mW; partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW, and 154.31 mW in the top run of 2026-12-24 | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -88,7 +88,7 @@ Three simulations check what the sign-off run does not cover. `make ci` runs the
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 17,350 (5,470 top flops and 8 x 1,485) | 17,350 | true |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 111 | 111 | inverted |
 
-The chain lengths are those of the placed databases of the top run of 2026-12-24 on the repaired RTL ([run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)) and its partition. `make scan-shift` passed there on both levels, with 0 of 256 bits wrong on every chain and chain 0 of the top leading with the partitions, as it did in every release run. The top's simulation took 3,058 s on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the placed databases of release 1.6 ([run record](runs/2026-12-24-release-1.6.rst)) and of the top run of 2026-12-24 before it, which have the same chains. `make scan-shift` passed in both on both levels (3,095 s in release 1.6), with 0 of 256 bits wrong on every chain and chain 0 of the top leading with the partitions, as it did in every release run. The top's simulation took 3,058 s on one core. An earlier run of the top had its `mgmt_clk` chain's first bit wrong. The testbench applied the pattern's first bit at the first falling edge, after both clocks had risen once, so the chain took in the idle value first. The bench now drives the first bit from the start. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make reset-skew` simulates `scc_top` in Icarus Verilog with the crossing's request and held registers taking the mgmt reset 60 ps after the other mgmt registers, as a skewed reset net would deliver it, and `mgmt_rst_n` falling 30 ps before the edge 1 to 4 edges after a command's take. The command must run exactly once, and an earlier clear must not run again. Zero-delay simulation applies a reset to every register on one edge, so this is the only check of the mgmt reset's registering.
 
@@ -110,7 +110,7 @@ The chain lengths are those of the placed databases of the top run of 2026-12-24
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (5 h 18 min for release 1.5, 2 h 26 min for release 1.4 on a faster build machine, 4 h 35 min for release 1.2; outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 38 min for release 1.6, 5 h 18 min for release 1.5, 2 h 26 min for release 1.4 on a faster build machine, 4 h 35 min for release 1.2; outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
@@ -145,8 +145,8 @@ Closed in release 1.5: one clean `make signoff` ends in SIGNOFF PASS at both lev
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- On the repaired RTL, which no `make signoff` has built: the partition's final utilization (57.3% against 54% within 3 points; a larger core fails the locked die limit, [run record](runs/2026-12-24-scc_top-stitch-and-placement.rst)), and at the top `core_clk` port skew (63.0 ps against 55.6 ps on two QDR write-address registers whose strip column came late). The top's setup, clock slew at TT and scan-enable slew, open after the first run on this RTL, pass in the run of 2026-12-24, and so do its stage margin and flat timing; a clean `make signoff` has not repeated them.
-- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release.
+- Release 1.6, the first `make signoff` on the repaired RTL: hold at FF at the top (−0.7 ps on `qdr_rd_data[88]`, and −2.8 ps in flat timing), where the threshold ECO swapped the QDR read-data inputs' hold buffers to SLVT; one attempt at a per-cell guard in the ECO undid none of its 1,013 swaps and was taken out ([run record](runs/2026-12-24-release-1.6.rst)). The partition's utilization, the top's port skew and the stage margin pass there.
+- RC correlation misses at both levels: the partition after three recorded attempts ([run record](runs/2026-12-20-scc_partition-rc-attempts.rst)), and the top in every release, 12.96% largest in release 1.6.
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
 - The partition's surviving control mutants (in-flight entry 5, the skid hold path, the partition's own `init_done` input gate, the bank read enable and the sweep's round-robin pointer) need traffic that the interface contract rules out, change only power, or need more stale bits than the scheduler's bound allows. The Specification chapter, section Logic kept beyond the contract, states why the first four are kept; in-flight entry 4 is now filled by a bench step at a read latency beyond the contract. On the repaired RTL both mutants checks pass, the partition's with 26 of 30 and 14 of 20 caught and the top's with 27 of 30 and 16 of 20.
