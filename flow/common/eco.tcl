@@ -3,14 +3,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(KIT_DIR)/margins.tcl
 
 # routed database and its extraction
+# read ahead of the constraints, which take each port's budget against the register nearest the
+# clock's mean arrival in the arrivals that the session holds when the SDC is read; and read for
+# each corner, since read once it reaches the first alone
 read_db $::env(ECO_INPUT_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 }
-read_spef $::env(ECO_INPUT_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 puts "eco: before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -2,14 +2,21 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # routed database and its extraction
+# The extraction is read ahead of the constraints, since these take each port's budget against the
+# register nearest the clock's mean arrival, chosen from the arrivals that the session holds when the
+# SDC is read. Read the other way round, release 1.6's ECO took a register that the extraction put
+# 29 ps late at FF, read the QDR read-data hold at +49 ps where sign-off read +20, and swapped its
+# hold buffers to -0.7 ps. It is read for each corner, since read once it reaches the first alone.
 read_db $::env(ECO_INPUT_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 }
-read_spef $::env(ECO_INPUT_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 puts "eco vt: before"
 report_worst_slack -max
@@ -48,14 +55,37 @@ proc slvt_twin {inst {scan 0}} {
   return $twin
 }
 
-# a faster cell also shortens the hold paths through it, so a swap that takes the worst hold
-# slack under the floor is undone
-set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $::env(ECO_VT_HOLD_FLOOR))}]
+# a faster cell also shortens the hold paths through it. A swap is undone when it takes the hold
+# slack at the cell's own output under the floor, or under what it was there if that was less, or
+# the block's worst hold slack under the floor, or under what it was if that was less. The worst
+# alone let release 1.6 swap the QDR read-data hold buffers, since it was already under the floor
+# elsewhere and so allowed every other path down to it.
+set hold_floor $::env(ECO_VT_HOLD_FLOOR)
 set undone 0
+proc output_hold_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "eco vt: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} {
+      error "eco vt: hold slack '$slack' at [$inst getName]/[[$iterm getMTerm] getName] is not a number"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
 proc swap_to {inst twin} {
   set master [$inst getMaster]
+  set before [output_hold_slack $inst]
+  set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   $inst swapMaster $twin
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_floor} {
+  set after [output_hold_slack $inst]
+  set worst_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$after < min($before, $::hold_floor) || $worst_after < min($worst_before, $::hold_floor)} {
     $inst swapMaster $master
     incr ::undone
     return 0
@@ -132,7 +162,7 @@ for {set round 0} {$round < 5} {incr round} {
   if {!$round_swaps} break
 }
 puts "eco vt: $slew_swapped drivers swapped to SLVT for slew"
-puts [format "eco vt: %d swaps undone, each would have taken hold under %.1f ps" $undone $hold_floor]
+puts [format "eco vt: %d swaps undone, each would have taken the hold slack at its output or the worst hold slack under %.1f ps, or lower where it was less" $undone $hold_floor]
 puts "eco vt: after"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
