@@ -448,6 +448,8 @@ ECO
 
 ``make top-eco`` runs the same script on the routed top with a setup repair to 10 ps (``ECO_SETUP``), and there it routes again only the nets whose cells were added, resized or moved, and the nets that detailed routing left in violation (``ECO_DRC_REPORT``). Its first use was stopped in its first routing pass (see the run record "Top rebuilt from synthesis with the final partition views"). ``make top-eco-vt`` runs ``flow/common/eco_vt.tcl``, which swaps the cells of the worst setup paths to their SLVT twin, round by round, until the worst slack reaches ``ECO_VT_TARGET`` or no path holds an LVT or RVT cell that may be swapped. It then swaps the driver of every net with a pin over its slew limit, again until none is left to swap. Cells that drive a clock net, clock gates and the cells of the dont-use list keep their flavour, and the scan flops in use are all on that list. The flavours share every shape but the implant, so the swap needs no new routing, and its result (flow variant ``eco_vt``) is the top's final database. On the second top run's routed database it swapped 53 cells for setup (−70.0 to −31.4 ps) and 9 drivers for slew, which took the slew misses at the slow corner from 46 to 32 pins. Of the remaining 32, 8 are driven by outputs of ``u_part5`` (``rsp_partial``), 11 by scan flops of the pending list, whose SLVT twin is on the dont-use list, and 13 by buffers and gates that are already SLVT.
 
+Both ECO scripts read the routed database's SPEF for each corner before they read the constraints. The constraints take each port's budget against the register nearest the clock's mean arrival (``at_mean_arrival``), which is chosen from the arrivals that the session holds when the SDC is read and cannot be replaced later in the session. Up to release 1.6 the constraints came first, so the register was chosen from arrivals without wire parasitics. On release 1.6's routed top the ECO's register then lay 29 ps later at FF than the one sign-off chooses, and the session read setup −19.5 ps and hold −6.4 ps, where with the SPEF read first it reads +18.5 ps and +3.8 ps. The 1,013 swaps of that release were made against those budgets. The same session reads the QDR read-data input ``qdr_rd_data[88]`` at +49.2 ps of hold at FF before the ECO, against +20.2 ps with the SPEF read first, and at −0.6 ps on the ECO's result, where sign-off read −0.7 ps. The threshold ECO now undoes a swap that takes the hold slack at the cell's own output under ``ECO_VT_HOLD_FLOOR`` (10 ps), or lower than it was where it was already less, and one that does the same to the block's worst hold slack. Until release 1.6 the floor was the lower of 10 ps and the block's worst hold slack, so a block already under 10 ps let every other path fall to its worst.
+
 Partition views
 ~~~~~~~~~~~~~~~
 
@@ -697,6 +699,7 @@ Limits of version one
 ---------------------
 
 - The threshold ECO of version one swaps cells to SLVT without looking at hold. In the release run it took the top's hold to −7.2 ps at FF in sign-off. From commit ``2d51be6`` it undoes any swap that takes hold under 10 ps, which on the release's routed top gave +6.9 ps at FF in sign-off with setup still met.
+- The ECO scripts of version one read the constraints before the SPEF, so their port budgets were taken against a register chosen without wire parasitics (see `ECO`_). From commit ``71f0158`` they read the SPEF for each corner first. Every other stage still reads the constraints before its parasitics: the register that the clock-tree hook chooses is kept in each later stage's SDC, and on release 1.6's routed top it lay 9 ps later at FF than sign-off's (272.8 ps against 263.9 ps).
 - ``make signoff`` of version one stops the measurements at the first that fails. From commit ``69acea6`` it runs every measurement.
 - Detailed routing of the top leaves 138 violations in one patch of the spine, east of the middle channel, and the clock tree leaves ``core_clk`` port skew at 71.0 ps (see the run record "Release 1.0"). The patch is where the 32 gated trees of the pending list stacked their buffers, and from the commit that merges them the top routes without a violation (see the run record "Pending-list clock gates at the leaves").
 - RC correlation fails at both levels in the release run (partition 5.48% mean and 11.58% largest, top 3.72% and 12.95%).

@@ -105,7 +105,7 @@ The chain lengths are those of the placed databases of release 1.6 ([run record]
 | `make partition-abstract` | LEF and one Liberty view per corner, each in a session of its own, of the final partition (`PARTITION_STAGE=3_place` for the placed one) |
 | `make top-synth top-floorplan top-place top-cts top-route top-check` | the same for `scc_top` (`CHECK_FLOORPLANNING=1` lets the check read a database before detailed placement) |
 | `make top-eco` | the ECO stage on the routed top: slew, capacitance and setup repaired against its extraction, only the changed nets routed again (flow variant `eco`) |
-| `make top-eco-vt` | the threshold ECO on the routed top: cells of the worst setup paths and drivers of nets over the slew limit swapped to SLVT, which needs no new routing, and each swap undone if hold falls under 10 ps (flow variant `eco_vt`, whose final database is signed off) |
+| `make top-eco-vt` | the threshold ECO on the routed top, with the SPEF read for each corner before the constraints: cells of the worst setup paths and drivers of nets over the slew limit swapped to SLVT, which needs no new routing, and each swap undone if it takes the hold slack at the cell's output or the block's worst hold slack under 10 ps, or lower where it was less (flow variant `eco_vt`, whose final database is signed off) |
 | `make views` | the hand-off views of both levels from their final databases under `build/views/LEVEL/`: GDS, LEF, Liberty at slow, fast and typical (one session a corner), Verilog netlist, SPEF for each corner and the resolved SDC of each mode (see the Integration chapter) |
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
