@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.7 <2026-12-24-release-1.7.rst>`_
+     - partition
+     - ``make signoff`` on a clean clone of ``71f0158``; SIGNOFF PASS, 28 checks; the same final database as release 1.6; RC correlation fails (17.57% largest)
+     - +162.6 ps extracted (+153.5 ps at global route)
+     - 0
+     - +11.3 ps
+     - 0
+     - 0; sign-off drc passes
+     - 1,725.7 um2 of cells, 12,894 cells, 664 hold buffers
+   * - `release 1.7 <2026-12-24-release-1.7.rst>`_
+     - top
+     - the same run, routed database the same as release 1.6's; the threshold ECO, with the SPEF read before the constraints, swapped no cell; SIGNOFF PASS, 29 checks; port skew 39.1 ps; flat timing passes (hold +3.8 ps at FF), stage margin passes, RC correlation fails (12.96% largest)
+     - +18.9 ps extracted (+20.7 ps at global route)
+     - 0
+     - +3.8 ps
+     - 0 (569.5 mm at global route)
+     - 0 after detailed routing; sign-off drc passes
+     - 5,661.5 um2 of cells, 39,913 cells, 12,801 hold buffers
    * - `release 1.6 <2026-12-24-release-1.6.rst>`_
      - partition
      - ``make signoff`` on a clean clone of ``5d89b21`` (hold margin 15 ps); SIGNOFF PASS, 28 checks; utilization 56.4% final passes, RC correlation fails (17.57% largest)

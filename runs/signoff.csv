@@ -18,11 +18,11 @@ scc_top,core_area_um2,117925
 scc_top,die_area_um2,121211
 scc_top,excepted_endpoints,260
 scc_top,exceptions,7
-scc_top,hold_slack_ns,-0.000662
+scc_top,hold_slack_ns,0.003759
 scc_top,max_delays_ns,1.111
 scc_top,period_ns,1.111
-scc_top,power_mw,154.519
-scc_top,setup_slack_ns,0.039969
+scc_top,power_mw,154.458
+scc_top,setup_slack_ns,0.01894
 scc_top,synth_cells,19108
 scc_top,timed_endpoints,25216
 scc_top,wire_length_um,506037
