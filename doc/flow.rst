@@ -448,7 +448,7 @@ ECO
 
 ``make top-eco`` runs the same script on the routed top with a setup repair to 10 ps (``ECO_SETUP``), and there it routes again only the nets whose cells were added, resized or moved, and the nets that detailed routing left in violation (``ECO_DRC_REPORT``). Its first use was stopped in its first routing pass (see the run record "Top rebuilt from synthesis with the final partition views"). ``make top-eco-vt`` runs ``flow/common/eco_vt.tcl``, which swaps the cells of the worst setup paths to their SLVT twin, round by round, until the worst slack reaches ``ECO_VT_TARGET`` or no path holds an LVT or RVT cell that may be swapped. It then swaps the driver of every net with a pin over its slew limit, again until none is left to swap. Cells that drive a clock net, clock gates and the cells of the dont-use list keep their flavour, and the scan flops in use are all on that list. The flavours share every shape but the implant, so the swap needs no new routing, and its result (flow variant ``eco_vt``) is the top's final database. On the second top run's routed database it swapped 53 cells for setup (−70.0 to −31.4 ps) and 9 drivers for slew, which took the slew misses at the slow corner from 46 to 32 pins. Of the remaining 32, 8 are driven by outputs of ``u_part5`` (``rsp_partial``), 11 by scan flops of the pending list, whose SLVT twin is on the dont-use list, and 13 by buffers and gates that are already SLVT.
 
-Both ECO scripts read the routed database's SPEF for each corner before they read the constraints. The constraints take each port's budget against the register nearest the clock's mean arrival (``at_mean_arrival``), which is chosen from the arrivals that the session holds when the SDC is read and cannot be replaced later in the session. Up to release 1.6 the constraints came first, so the register was chosen from arrivals without wire parasitics. On release 1.6's routed top the ECO's register then lay 29 ps later at FF than the one sign-off chooses, and the session read setup −19.5 ps and hold −6.4 ps, where with the SPEF read first it reads +18.5 ps and +3.8 ps. The 1,013 swaps of that release were made against those budgets. The same session reads the QDR read-data input ``qdr_rd_data[88]`` at +49.2 ps of hold at FF before the ECO, against +20.2 ps with the SPEF read first, and at −0.6 ps on the ECO's result, where sign-off read −0.7 ps. The threshold ECO now undoes a swap that takes the hold slack at the cell's own output under ``ECO_VT_HOLD_FLOOR`` (10 ps), or lower than it was where it was already less, and one that does the same to the block's worst hold slack. Until release 1.6 the floor was the lower of 10 ps and the block's worst hold slack, so a block already under 10 ps let every other path fall to its worst.
+Both ECO scripts read the routed database's SPEF for each corner before they read the constraints. The constraints take each port's budget against the register nearest the clock's mean arrival (``at_mean_arrival``), which is chosen from the arrivals that the session holds when the SDC is read and cannot be replaced later in the session; with the SPEF read first, the threshold ECO's session read release 1.7's routed top at setup +18.5 ps and hold +3.8 ps, where sign-off read +18.9 ps and +3.8 ps. The threshold ECO undoes a swap that takes the hold slack at the cell's own output under ``ECO_VT_HOLD_FLOOR`` (10 ps), or lower than it was where it was already less, and one that does the same to the block's worst hold slack. The run record "Release 1.7" gives the figures of release 1.6's routed top read in either order.
 
 Partition views
 ~~~~~~~~~~~~~~~

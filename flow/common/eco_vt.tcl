@@ -4,9 +4,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # routed database and its extraction
 # The extraction is read ahead of the constraints, since these take each port's budget against the
 # register nearest the clock's mean arrival, chosen from the arrivals that the session holds when the
-# SDC is read. Read the other way round, release 1.6's ECO took a register that the extraction put
-# 29 ps late at FF, read the QDR read-data hold at +49 ps where sign-off read +20, and swapped its
-# hold buffers to -0.7 ps. It is read for each corner, since read once it reaches the first alone.
+# SDC is read, and it is read for each corner, since read once it reaches the first alone.
 read_db $::env(ECO_INPUT_ODB)
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
@@ -57,9 +55,7 @@ proc slvt_twin {inst {scan 0}} {
 
 # a faster cell also shortens the hold paths through it. A swap is undone when it takes the hold
 # slack at the cell's own output under the floor, or under what it was there if that was less, or
-# the block's worst hold slack under the floor, or under what it was if that was less. The worst
-# alone let release 1.6 swap the QDR read-data hold buffers, since it was already under the floor
-# elsewhere and so allowed every other path down to it.
+# the block's worst hold slack under the floor, or under what it was if that was less.
 set hold_floor $::env(ECO_VT_HOLD_FLOOR)
 set undone 0
 proc output_hold_slack {inst} {
