@@ -1,7 +1,7 @@
 Release 1.7
 ===========
 
-Release 1.7 is the ``make signoff`` run on a clean clone of commit ``71f0158``, with ``build/`` linked to an empty folder, started at 15:52:53 UTC with the thread counts pinned as in ``mk/signoff_all.sh``. Against release 1.6 its flow differs in the two ECO scripts alone: both read the routed database's SPEF for each corner before the constraints, and the threshold ECO undoes a swap that takes the hold slack at the cell's own output under 10 ps (see the Implementation flow chapter, section ECO). At 17:09:43 UTC, after the partition's sign-off and while the top's flow ran, the clone was moved on to commit ``3faf5e3``, whose two commits change only the flow chapter, the README and ``signoff/pending`` (the top's two hold rows removed). No stage was redone by it, since no flow input changed, and the top's sign-off read the pending list of ``3faf5e3``.
+Release 1.7 is the ``make signoff`` run on a clean clone of commit ``71f0158``, with ``build/`` linked to an empty folder, started at 15:52:53 UTC with the thread counts pinned as in ``mk/signoff_all.sh``. Against release 1.6 its flow differs in the two ECO scripts alone: both read the routed database's SPEF for each corner before the constraints, and the threshold ECO undoes a swap that takes the hold slack at the cell's own output under 10 ps (see the Implementation flow chapter, section ECO). At 17:09:43 UTC, after the partition's sign-off and while the top's flow ran, the clone was moved on to commit ``3faf5e3``, whose two commits change only the flow chapter, the README and ``signoff/pending`` (the top's two hold rows removed). No stage was redone by it, since no flow input changed, and the top's sign-off read the pending list of ``3faf5e3``. Commit ``4811759`` later changes only comments in ``flow/common/eco_vt.tcl``.
 
 .. image:: 2026-12-24-release-1.7-top.png
    :width: 100%

@@ -21,17 +21,17 @@ The routed top of release 1.7: eight partitions in two rows of four, the spine b
 | core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | release 1.7 partition +162.6 ps, top +18.9 ps with no threshold swap; partition +138.4 ps; top +5.2 ps after the threshold ECO (−14.8 ps before it, flow report); release 1.6 partition +162.6 ps, top +40.0 ps | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | hold at SS and FF | ≥ 0 | release 1.7: partition +11.3 ps at FF; top +3.8 ps at FF (scan-in of the pending list), +7.1 ps at SS, QDR read-data inputs +20.0 ps at FF; flat timing +3.8 ps at FF and +7.1 ps at SS in both modes (passes). release 1.6: partition +11.3 ps at FF; top −0.7 ps at FF on `qdr_rd_data[88]` (fails), +7.1 ps at SS; flat timing −2.8 ps at FF (fails). Release 1.5: partition +17.5 ps; top +10.4 ps at FF with the partitions as their views (sign-off); flat timing of both levels −6.9 ps at FF in release 1.5, read without the wire on the nets across the partition pins; +3.5 ps at FF and +28.3 ps at SS on the flat SPEF in the top rebuild of 2026-12-23, whose flat setup at SS misses by 11.4 ps; with input-limited partition views flat hold +3.2 ps at FF and flat setup +17.3 ps at SS (pass); on the repaired RTL partition +20.8 ps, top +8.3 ps at FF against the views, flat timing +9.0 ps at FF and +29.2 ps at SS; in the top run of 2026-12-24 +3.8 ps at FF against the views, flat timing +3.9 ps at FF and +36.4 ps at SS | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [input limits](runs/2026-12-23-scc_top-input-limit.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top in releases 1.5 and 1.7 (sign-off) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| throughput | ≥ 1.74 events/ns | release 1.7 1.7439 (sign-off bench figure); 1.7439 (`FIGURE events_per_ns`, run `test=workload`) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| event port to counter write | ≤ 9 cycles | release 1.7 8 cycles, 9 contended (`make measure-latency`); 8 cycles, 9 through the skid (`make measure-latency`, RTL simulation) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | SLVT share of instances | ≤ 35% | release 1.7 partition 19.5%, top 8.1%; partition 18.3%, top 12.6% after the threshold ECO (`make measure-vt`); on the repaired RTL partition 18.1%, top 13.6%, and top 8.1% in the run of 2026-12-24 | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | partition outline | about 1.5:1, 54% | release 1.7 55.3% placed and 56.4% final; 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 54.6% placed and 56.5% final; release 1.6 55.3% placed and 56.4% final, with hold repaired to 15 ps (57.3% final on the repaired RTL at 25 ps) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.5](runs/2026-12-22-release-1.5.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,316 after synthesis; 11,642 on the repaired RTL | [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,065 after synthesis | [release 1.5](runs/2026-12-22-release-1.5.rst) |
+| partition cells | plan 19,000, limit 38,000 | release 1.7 11,642 after synthesis; 11,316 after synthesis; 11,642 on the repaired RTL | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | release 1.7 19,108 after synthesis; 19,065 after synthesis | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst) |
 | static IR drop | partition 0.5%, top 2.0% | release 1.7 top 1.69% (11.8 mV); partition 0.22% (1.5 mV); top 1.68% (11.8 mV); release 1.6 top 1.69%; on the repaired RTL partition 0.27%, top 1.70%, and 1.69% in the top run of 2026-12-24 | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | RC correlation | 5% mean, 10% max | release 1.7 partition 7.68% mean and 17.57% largest, top 5.78% and 12.96% (both fail); release 1.6 partition 7.68% mean and 17.57% largest, top 7.29% and 12.96% (both fail); partition 5.88% mean, 12.39% largest (fails after three attempts, see `signoff/pending`); top 2.66% mean, 11.84% largest (fails), 4.34% and 14.33% with the top's own layer table (fails), 4.76% and 16.29% in the rebuild with input-limited views (fails); on the repaired RTL partition 7.05% and 14.41% (fails), top 3.13% and 6.28% (passes), and 4.78% and 10.19% in the top run of 2026-12-24 (fails, 2 paths over 10%) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [partition RC attempts](runs/2026-12-20-scc_partition-rc-attempts.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 | stage margin | extracted WNS ≤ 20 ps below global route | release 1.7 partition +153.5 ps at global route and +162.6 ps extracted, top +20.7 ps and +18.9 ps (both pass); release 1.6 partition +153.5 ps at global route and +162.6 ps extracted, top +20.7 ps and +40.0 ps (both pass); partition: global route +130.5 ps, extracted +138.4 ps (passes); top: global route +26.4 ps, extracted +5.2 ps after the threshold ECO (fails, 21.2 ps); with the top's own layer table +10.8 ps and +9.8 ps (passes, 1.0 ps), and +14.9 ps and +17.3 ps in the rebuild with input-limited views (passes); on the repaired RTL partition +144.0 ps and +150.7 ps (passes), top −19.8 ps and −52.7 ps (fails, 33.0 ps), and +22.8 ps and +35.9 ps in the top run of 2026-12-24 (passes) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [top rebuild](runs/2026-12-23-scc_top-hold-view.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
-| coverage | 90% lines and branches | partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions); on the repaired RTL partition 99.2% and 100%, top 99.4% and 99.7% (that run's sign-off) | [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
+| coverage | 90% lines and branches | release 1.7 partition 99.2% and 100%, top 99.4% and 99.7% (sign-off); partition 99.1% and 100%, top 99.3% and 99.7% (with the listed exclusions); on the repaired RTL partition 99.2% and 100%, top 99.4% and 99.7% (that run's sign-off) | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst) (sign-off's coverage group), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst) |
 | power | recorded | release 1.7 partition 18.08 mW, top 154.46 mW; release 1.6 partition 18.08 mW, top 154.52 mW; partition 18.0 mW, top 153.8 mW with its eight partitions; on the repaired RTL partition 18.12 mW, top 155.02 mW, and 154.31 mW in the top run of 2026-12-24 | [release 1.7](runs/2026-12-24-release-1.7.rst), [release 1.5](runs/2026-12-22-release-1.5.rst), [repaired RTL](runs/2026-12-23-crossing-scheduler-rebuild.rst), [top 2026-12-24](runs/2026-12-24-scc_top-stitch-and-placement.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
