@@ -112,7 +112,7 @@ The chain lengths are those of the placed databases of release 1.6 ([run record]
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 38 min for release 1.6, 5 h 18 min for release 1.5, 2 h 26 min for release 1.4 on a faster build machine, 4 h 35 min for release 1.2; outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 43 min for release 1.7, 2 h 38 min for release 1.6, 5 h 18 min for release 1.5, 2 h 26 min for release 1.4 on a faster build machine, 4 h 35 min for release 1.2; outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
