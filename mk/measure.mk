@@ -51,7 +51,11 @@ MEASURE_SHOW = grep -h -v -E '^\[(INFO|WARNING) |^  fakeregfile_128x64$$|STA-121
 .PHONY: measure-damaged measure-utilization-damaged measure-vt-damaged measure-clock-skew-damaged measure-rc-damaged
 .PHONY: measure-stage-margin-damaged measure-flat-damaged measure-latency-damaged
 
-measure: measure-utilization measure-vt measure-clock-skew measure-rc measure-stage-margin measure-flat measure-latency
+# flat timing spans both levels, so it is measured with the top
+MEASURE_STEPS = measure-utilization measure-vt measure-clock-skew measure-rc measure-stage-margin measure-latency
+MEASURE_STEPS_scc_top = measure-flat
+
+measure: $(MEASURE_STEPS) $(MEASURE_STEPS_$(MEASURE_LEVEL))
 
 measure-damaged: measure-utilization-damaged measure-vt-damaged measure-clock-skew-damaged measure-rc-damaged \
 	measure-stage-margin-damaged measure-flat-damaged measure-latency-damaged
