@@ -738,6 +738,7 @@ Limits of version one
 - The threshold ECO of version one swaps cells to SLVT without looking at hold. In the release run it took the top's hold to −7.2 ps at FF in sign-off. From commit ``2d51be6`` it undoes any swap that takes hold under 10 ps, which on the release's routed top gave +6.9 ps at FF in sign-off with setup still met.
 - The ECO scripts of version one read the constraints before the SPEF, so their port budgets were taken against a register chosen without wire parasitics (see `ECO`_). From commit ``71f0158`` they read the SPEF for each corner first. Every other stage still reads the constraints before its parasitics: the register that the clock-tree hook chooses is kept in each later stage's SDC, and on release 1.6's routed top it lay 9 ps later at FF than sign-off's (272.8 ps against 263.8 ps).
 - ``make signoff`` of version one stops the measurements at the first that fails. From commit ``69acea6`` it runs every measurement.
+- In ``make signoff`` of version one the partition's measurements include flat timing, which runs before the top is built and fails, so the command exits with one step failed. From commit ``854d586`` flat timing is measured with the top only.
 - Detailed routing of the top leaves 138 violations in one patch of the spine, east of the middle channel, and the clock tree leaves ``core_clk`` port skew at 71.0 ps (see the run record "Release 1.0"). The patch is where the 32 gated trees of the pending list stacked their buffers, and from the commit that merges them the top routes without a violation (see the run record "Pending-list clock gates at the leaves").
 - RC correlation fails at both levels in the release run (partition 5.48% mean and 11.58% largest, top 3.72% and 12.95%). From commit ``126170c`` the partition's clock pin stands above its tree's root, its clock nets are globally routed from M3, and the top's table is fitted on release 1.7's top; release 1.8 passes at both levels (see `Layer RC table`_).
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (see `Layer RC table`_).

@@ -106,7 +106,7 @@ The chain lengths are those of the placed databases of release 1.8 ([run record]
 | `make top-eco-vt` | the threshold ECO on the routed top, with the SPEF read for each corner before the constraints: cells of the worst setup paths and drivers of nets over the slew limit swapped to SLVT, which needs no new routing, and each swap undone if it takes the hold slack at the cell's output or the block's worst hold slack under 10 ps, or lower where it was less (flow variant `eco_vt`, whose final database is signed off) |
 | `make views` | the hand-off views of both levels from their final databases under `build/views/LEVEL/`: GDS, LEF, Liberty at slow, fast and typical (one session a corner), Verilog netlist, SPEF for each corner and the resolved SDC of each mode (see the Integration chapter) |
 | `make top-bumps` | writes the supply bumps as sign-off's power sources (`signoff/scc_top.bumps.toml`) |
-| `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin, flat timing, latency; `measure-damaged` shows that each can fail |
+| `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin and latency, and at `scc_top` flat timing across both levels; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
 | `make rc-fit-top` | refits the top's table, `flow/kit/rc_top.tcl`, to OpenRCX extraction of the routed top (`RC_FIT_TOP_ODB`) |
 | `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 30 min for release 1.8; outside CI) |
