@@ -631,6 +631,18 @@ The stage margin passes when the extracted WNS lies no more than 20 ps below the
      - +31.6 ps
      - +37.7 ps (the threshold ECO swapped no cell)
      - ``make measure`` in the release run, estimates with the refitted ``rc_top.tcl``
+   * - partition, "Release 1.9"
+     - +166.2 ps
+     - +164.6 ps
+     - +150.8 ps
+     - +164.1 ps
+     - ``make measure`` in the release run
+   * - top, "Release 1.9"
+     - +80.6 ps
+     - +21.4 ps
+     - +31.6 ps
+     - +37.7 ps (the threshold ECO swapped no cell)
+     - ``make measure`` in the release run
 
 Runs A and B of "Pending-list clock gates at the leaves" started from a placed top and are left out. More than three runs of each level have a figure at all three stages, so the table covers at least three full runs at each level. Five of the partition runs give one result: their placed and clock-tree databases are the same files, and every stage figure repeats to 0.1 ps (see "Partition repeated on eight and two threads"). Release 1.2 has the same placement and a clock tree with the LVT swap. The four top runs differ in their floorplan and hooks. In the second top run the extracted WNS of the routed database lies 102.0 ps below the global-route figure, on a path through the write-back engine in the middle of the spine, where the router detours around the packed cells and the one channel to the south strip.
 
@@ -713,11 +725,11 @@ Runs A and B of "Pending-list clock gates at the leaves" started from a placed t
      - +25.8 ps
      - −20.9 ps
      - +1.7 ps (pass)
-   * - partition, "Release 1.8"
+   * - partition, "Release 1.8" and "Release 1.9"
      - +2.1 ps
      - +0.5 ps
      - −13.3 ps (pass)
-   * - top, "Release 1.8"
+   * - top, "Release 1.8" and "Release 1.9"
      - +42.8 ps
      - −16.3 ps
      - −6.1 ps (pass)

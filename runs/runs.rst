@@ -15,6 +15,24 @@ One row for each run that decided something. WNS is the functional mode at SS un
      - overflow
      - DRC
      - area
+   * - `release 1.9 <2026-12-25-release-1.9.rst>`_
+     - partition
+     - ``make signoff`` on a clean clone of ``854d586`` (flat timing measured with the top only); every step passed, 15 of 15; SIGNOFF PASS, 28 checks; the figures of release 1.8
+     - +164.1 ps extracted (+150.8 ps at global route)
+     - 0
+     - +11.8 ps
+     - 0
+     - 0; sign-off drc passes
+     - 1,713.3 um2 of cells, 12,720 cells
+   * - `release 1.9 <2026-12-25-release-1.9.rst>`_
+     - top
+     - the same run; SIGNOFF PASS, 29 checks; port skew 39.3 ps; flat timing passes (hold +5.8 ps at FF), stage margin passes, RC correlation passes (2.71% mean, 6.59% largest); the figures of release 1.8
+     - +37.7 ps extracted (+31.6 ps at global route)
+     - 0
+     - +8.3 ps
+     - 0 (566.7 mm at global route)
+     - 0 after detailed routing; sign-off drc passes
+     - 5,585.1 um2 of cells, 39,597 cells
    * - `release 1.8 <2026-12-24-release-1.8.rst>`_
      - partition
      - ``make signoff`` on a clean clone of ``126170c`` (clock pin above the tree's root, clock nets from M3); SIGNOFF PASS, 28 checks; RC correlation passes (3.86% mean, 9.69% largest)

@@ -2,11 +2,11 @@
 
 Corncockle-SCC is the statistics counter cache of a switch ASIC. It counts green, yellow and red packets and bytes for 4,096 counter sets arriving from two packet pipelines at up to 1.74 G events/s. The low-order partials live in eight hardened counter partitions (`scc_partition`, nine 128x64 register files each), and a write-back engine at the top (`scc_top`) folds the largest partials into the full 48-bit counts in an external QDR SRAM before they can overflow. The block runs at 900 MHz on ASAP7, with a 250 MHz configuration port. It is implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![scc_top routed](runs/2026-12-24-release-1.8-top.png)
+![scc_top routed](runs/2026-12-25-release-1.9-top.png)
 
-The routed top of release 1.8: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
+The routed top of release 1.9: eight partitions in two rows of four, the spine between them, the QDR port along the south edge and the configuration unit at the west end.
 
-**Release 1.8, made from commit `126170c` with `make signoff` on a clean clone, is signed off at both levels (SIGNOFF PASS), and in that run every target in the table below is met.** The partition passes 28 checks (setup +164.1 ps at SS, hold +11.8 ps at FF, utilization 56.2% final), and the top 29 (setup +37.7 ps at SS, hold +8.3 ps at FF, `core_clk` port skew 39.3 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean) ([run record](runs/2026-12-24-release-1.8.rst)). The project's own measurements pass at both levels: the RC correlation (partition 3.86% mean and 9.69% largest, top 2.71% and 6.59%), the stage margin, flat timing (hold +5.8 ps at FF in the functional mode, +4.1 ps in shift mode), utilization, SLVT share and latency. `signoff/pending` is empty. The top's hold slack at FF is thin (+8.3 ps in sign-off, +4.1 ps flat in shift mode), and the partition's largest RC error lies 0.31 points inside its limit.
+**Release 1.9, made from commit `854d586` with `make signoff` on a clean clone, is signed off at both levels (SIGNOFF PASS), every step of that run passed (15 of 15), and every target in the table below is met.** The partition passes 28 checks (setup +164.1 ps at SS, hold +11.8 ps at FF, utilization 56.2% final), and the top 29 (setup +37.7 ps at SS, hold +8.3 ps at FF, `core_clk` port skew 39.3 ps against 55.6 ps, IR drop 1.68%, routing, LVS and DRC clean) ([run record](runs/2026-12-25-release-1.9.rst)). Its figures are those of release 1.8, whose flow it repeats. The project's own measurements pass at both levels: the RC correlation (partition 3.86% mean and 9.69% largest, top 2.71% and 6.59%), the stage margin, flat timing (hold +5.8 ps at FF in the functional mode, +4.1 ps in shift mode), utilization, SLVT share and latency. `signoff/pending` is empty. The top's hold slack at FF is thin (+8.3 ps in sign-off, +4.1 ps flat in shift mode), and the partition's largest RC error lies 0.31 points inside its limit.
 
 **The current RTL** repairs the configuration crossing and the flush scheduler. A command taken before a mgmt reset is held until it has reached the core, every mgmt register takes its reset from one `mgmt_clk` register, and the core takes a request only once the mgmt side has seen it out of reset (Specification, section Resets). Every scan of the flush scheduler prunes its group's stale summary bits in all classes, and the sweep visits the groups in round robin (Specification, section Bitmap scan).
 
@@ -14,21 +14,21 @@ The routed top of release 1.8: eight partitions in two rows of four, the spine b
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +164.1 ps, top +37.7 ps (sign-off); the threshold ECO swapped no cell | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| hold at SS and FF | ≥ 0 | partition +11.8 ps at FF; top +8.3 ps at FF (scan-in of the pending list), +33.1 ps at SS, QDR read-data inputs +19.1 ps at FF (sign-off); flat timing of both levels +5.8 ps at FF and +32.5 ps at SS in the functional mode, +4.1 ps at FF in shift mode | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| throughput | ≥ 1.74 events/ns | 1.7439 (sign-off bench figure) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| event port to counter write | ≤ 9 cycles | 8 cycles, 9 contended (`make measure-latency`, RTL simulation) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| SLVT share of instances | ≤ 35% | partition 19.8%, top 8.3% (`make measure-vt`) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 55.3% placed and 56.2% final (within 3 points) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| partition cells | plan 19,000, limit 38,000 | 11,642 after synthesis | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| top cells (own logic) | plan 15,000, limit 30,000 | 19,108 after synthesis | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| static IR drop | partition 0.5%, top 2.0% | partition 0.28% (1.9 mV), top 1.68% (11.8 mV) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| RC correlation | 5% mean, 10% max | partition 3.86% mean, 9.69% largest; top 2.71% mean, 6.59% largest; no path over 10% (`make measure-rc`) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| stage margin | extracted WNS ≤ 20 ps below global route | partition +150.8 ps at global route and +164.1 ps extracted, top +31.6 ps and +37.7 ps; the table of runs is in the Implementation flow chapter, section Stage-margin table | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| coverage | 90% lines and branches | partition 99.2% and 100%, top 99.4% and 99.7% (sign-off) | [release 1.8](runs/2026-12-24-release-1.8.rst) |
-| power | recorded | partition 18.03 mW, top 153.67 mW with its eight partitions | [release 1.8](runs/2026-12-24-release-1.8.rst) |
+| core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +164.1 ps, top +37.7 ps (sign-off); the threshold ECO swapped no cell | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| hold at SS and FF | ≥ 0 | partition +11.8 ps at FF; top +8.3 ps at FF (scan-in of the pending list), +33.1 ps at SS, QDR read-data inputs +19.1 ps at FF (sign-off, release 1.8, not read in release 1.9); flat timing of both levels +5.8 ps at FF and +32.5 ps at SS in the functional mode, +4.1 ps at FF in shift mode | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| throughput | ≥ 1.74 events/ns | 1.7439 (sign-off bench figure) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| event port to counter write | ≤ 9 cycles | 8 cycles, 9 contended (`make measure-latency`, RTL simulation) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| SLVT share of instances | ≤ 35% | partition 19.8%, top 8.3% (`make measure-vt`) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| partition outline | about 1.5:1, 54% | 107.136 x 73.98 um die (7,926 um2), core aspect 1.503, utilization 55.3% placed and 56.2% final (within 3 points) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| top outline | 2:1, channels ≤ 12 um | 492.36 x 246.18 um (121,211 um2), channels 11.9 um | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| partition cells | plan 19,000, limit 38,000 | 11,642 after synthesis | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| top cells (own logic) | plan 15,000, limit 30,000 | 19,108 after synthesis | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| static IR drop | partition 0.5%, top 2.0% | partition 0.28% (1.9 mV), top 1.68% (11.8 mV) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| RC correlation | 5% mean, 10% max | partition 3.86% mean, 9.69% largest; top 2.71% mean, 6.59% largest; no path over 10% (`make measure-rc`) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| stage margin | extracted WNS ≤ 20 ps below global route | partition +150.8 ps at global route and +164.1 ps extracted, top +31.6 ps and +37.7 ps; the table of runs is in the Implementation flow chapter, section Stage-margin table | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| coverage | 90% lines and branches | partition 99.2% and 100%, top 99.4% and 99.7% (sign-off) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| power | recorded | partition 18.03 mW, top 153.67 mW with its eight partitions | [release 1.9](runs/2026-12-25-release-1.9.rst) |
 
 Figures at the SS corner rest on the register files' typical-only timing view with a 10% derate, and the power and IR drop on the specification's 1.5 mW per register file, so they are estimates.
 
@@ -86,7 +86,7 @@ Three simulations check what the sign-off run does not cover. `make ci` runs the
 | top `scan_in[0]` to `scan_out[0]` | `core_clk` | 17,350 (5,470 top flops and 8 x 1,485) | 17,350 | true |
 | top `scan_in[1]` to `scan_out[1]` | `mgmt_clk` | 111 | 111 | inverted |
 
-The chain lengths are those of the placed databases of release 1.8 ([run record](runs/2026-12-24-release-1.8.rst)). `make scan-shift` passed there on both levels (3,327 s), with 0 of 256 bits wrong on every chain and chain 0 of the top leading with the partitions, as it did in every release run. The bench drives the pattern's first bit from the start, before either clock rises. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
+The chain lengths are those of the placed databases of release 1.9 ([run record](runs/2026-12-25-release-1.9.rst)). `make scan-shift` passed there on both levels (4,159 s), with 0 of 256 bits wrong on every chain and chain 0 of the top leading with the partitions, as it did in every release run. The bench drives the pattern's first bit from the start, before either clock rises. The kit's models cover the R cells only. The L and SL models are made at run time by renaming, because the three threshold flavours share their function. The simulation has zero delay.
 
 `make reset-skew` simulates `scc_top` in Icarus Verilog with the crossing's request and held registers taking the mgmt reset 60 ps after the other mgmt registers, as a skewed reset net would deliver it, and `mgmt_rst_n` falling 30 ps before the edge 1 to 4 edges after a command's take. The command must run exactly once, and an earlier clear must not run again. Zero-delay simulation applies a reset to every register on one edge, so this is the only check of the mgmt reset's registering.
 
@@ -109,7 +109,7 @@ The chain lengths are those of the placed databases of release 1.8 ([run record]
 | `make measure MEASURE_LEVEL=...` | the own measurements: utilization, SLVT share, clock arrivals, RC correlation, stage margin and latency, and at `scc_top` flat timing across both levels; `measure-damaged` shows that each can fail |
 | `make rc-fit` | refits `flow/kit/rc.tcl` to OpenRCX extraction of a routed database |
 | `make rc-fit-top` | refits the top's table, `flow/kit/rc_top.tcl`, to OpenRCX extraction of the routed top (`RC_FIT_TOP_ODB`) |
-| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 30 min for release 1.8; outside CI) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run --record` at each level, the views and every own check, with the partition on 6 threads and the top on 12 (2 h 54 min for release 1.9; outside CI) |
 | `make integration-figures` | pin map by edge and clock latency by register group of the top's final database, for the Integration chapter |
 | `make model` | reference model and both Murphi models (outside CI) |
 | `make image IMAGE_ODB=... IMAGE_PNG=...` | layout picture for a run record |
@@ -136,13 +136,13 @@ The RTL is frozen from the commit that added this section. The last changes befo
 
 ## Closed and open items
 
-Release 1.8 ends in SIGNOFF PASS at both levels, and the project's own measurements of the targets that sign-off does not judge (RC correlation, stage margin, flat timing, utilization, SLVT share, latency) pass at both levels ([run record](runs/2026-12-24-release-1.8.rst)). `signoff/pending` is empty. The RC correlation passes since the partition's clock pin stands above its tree's root, the partition's clock nets are globally routed from M3, and the top's layer table is fitted on the top's current layout (Implementation flow chapter, section Layer RC table).
+Release 1.9 ends in SIGNOFF PASS at both levels with every step of `make signoff` passed, and the project's own measurements of the targets that sign-off does not judge (RC correlation, stage margin, flat timing, utilization, SLVT share, latency) pass at both levels ([run record](runs/2026-12-25-release-1.9.rst)). `signoff/pending` is empty. The RC correlation passes since the partition's clock pin stands above its tree's root, the partition's clock nets are globally routed from M3, and the top's layer table is fitted on the top's current layout (Implementation flow chapter, section Layer RC table).
 
 Open weaknesses:
 
 - The top's hold slack at FF is thin: +8.3 ps in sign-off on a scan-in pin of the pending list (`u_writeback/u_pending/g_entry[12].partial[66]`), and +4.1 ps in flat timing in shift mode. The flow repairs hold to 25 ps on its own estimate.
 - The partition's largest RC error is 9.69% against the limit of 10%, and the top's launch clock is still read 35.8 ps late on average by the global-route estimate.
-- The top's table is fitted on release 1.7's top and was not refitted on release 1.8's, whose layout it changed.
+- The top's table is fitted on release 1.7's top and was not refitted on the current top, whose layout it changed.
 - Every flow stage other than the two ECOs reads its constraints before its parasitics, so the register against which the port budgets are taken is chosen after the clock tree without wire parasitics and kept by each later stage. On release 1.7's routed top it lay 9 ps later at FF than sign-off's (Implementation flow chapter, Limits of version one); it was not measured on release 1.8.
 - The Integration chapter's clock-latency table and the port-skew paragraph under it give the figures of release 1.2, when `core_clk` port skew still failed; they have not been brought up to date, and the partitions' mean register latency is now lower (137.9 ps at SS in release 1.8, `make measure-clock-skew`).
 - The top's mutants check passes with seven survivors (three of its full draw in the flush scheduler of `u_part2`, `u_part5` and `u_part6`, four of its control draw in `u_writeback.credit`, the skid hold of `u_part1` and the scheduler's `swap` and `nom_drop` selects); none has a better test yet (listed in the release 1.8 run record).
