@@ -742,7 +742,7 @@ The setup margins are the values of the first flow commit, and the table of vers
 
 The earlier top runs show what the margins do not cover. There the extracted WNS lay 49.3 ps and 102.0 ps below the global-route figure, on paths through the write-back engine, whose wires to the south strip all ran through one channel while the QDR pins were packed under it. A larger global-route margin would only have moved the extracted WNS, not the gap, which came from the detours of the data path (see `Layer RC table`_). With the pins spread over the middle 80% of the south edge the gap fell to 18.1 ps. The top's figure before its threshold ECO is −6.1 ps in the flow's report, 29.9 ps under global route, and the ECO's swaps take it to +5.7 ps.
 
-The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed partition has been positive (+10.8 to +23.4 ps). The partition now repairs to 15 ps (``HOLD_MARGIN_PS`` in its ``config.mk``). At 25 ps the scan hops took 1,177 of its 1,463 hold buffers, since its scan-in pins read 0 to 25 ps of hold slack without them, most of them between 15 and 25 ps, and its final utilization came to 57.3% against the limit of 57%. Two rebuilds of one commit at 25 and 15 ps took 1,704 and 633 hold buffers, reached 57.4% and 56.4%, and read +22.4 and +11.3 ps of hold at FF in sign-off (setup +139.3 and +162.6 ps). Flat timing reads a block's hold a few ps worse than the block alone, and the release run measures it on the full hierarchy. The top read +14.7 ps in its rebuilt run, but −1.6 ps and −19.9 ps at FF in releases 1.1 and 1.2, on QDR input registers whose capture clock arrives late; that is a clock miss, not a margin miss (see the port skew in ``signoff/pending``).
+The hold margin has a run behind it. It was raised from 10 to 25 ps after the first routed partition lost 16 ps of hold between repair and extraction. Since then the sign-off hold slack of each routed partition has been positive (+10.8 to +23.4 ps). The partition now repairs to 15 ps (``HOLD_MARGIN_PS`` in its ``config.mk``). At 25 ps the scan hops took 1,177 of its 1,463 hold buffers, since its scan-in pins read 0 to 25 ps of hold slack without them, most of them between 15 and 25 ps, and its final utilization came to 57.3% against the limit of 57%. Two rebuilds of one commit at 25 and 15 ps took 1,704 and 633 hold buffers, reached 57.4% and 56.4%, and read +22.4 and +11.3 ps of hold at FF in sign-off (setup +139.3 and +162.6 ps). Flat timing reads a block's hold a few ps worse than the block alone, and the release run measures it on the full hierarchy. The top read +14.7 ps in its rebuilt run, but −1.6 ps and −19.9 ps at FF in releases 1.1 and 1.2, on QDR input registers whose capture clock arrived late. That was a clock miss, not a margin miss. In release 1.9, with the ``core_clk`` port skew at 39.3 ps, sign-off reads +16.2 ps at FF on the QDR read inputs and +8.3 ps on the top as a whole.
 
 Limits of version one
 ---------------------

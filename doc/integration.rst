@@ -3,7 +3,7 @@ Integration
 
 The chip places four copies of ``scc_top``, one for each pair of packet pipelines. Each copy is a hard block of 492.364 um x 246.182 um that contains eight placed copies of the hardened ``scc_partition`` and the top's own logic. Signals route inside the block on M1 to M7, and M8 and M9 carry its power mesh. The block's supply pins are the M9 straps of that mesh, and its signal pins lie on the north, south and west edges. The east edge has no pins.
 
-The block is not signed off (see the README). The figures below come from the run "Release 1.2", one ``make signoff`` from a clean checkout. The pin positions and clock latencies were read from its final database of the top, and the timing, IR-drop and power figures come from its sign-off of both levels. A figure from another run names that run.
+The block handed off is release 1.9, which is signed off at both levels (SIGNOFF PASS in one ``make signoff`` from a clean checkout, run record "Release 1.9"). The figures below come from that run. The timing, IR-drop and power figures are those of its sign-off of both levels, and the flat timing those of its ``make measure``. The die, the core and the channels between the partitions were read from its final database of the top by ``make top-check``, and the pin positions and clock latencies by ``make integration-figures``. The figures of the views come from its ``make views``. A figure from another release names that release.
 
 Outline
 -------
@@ -18,7 +18,7 @@ Outline
    * - core
      - 2.16 um inside the die on the south and west edges, 2.372 um on the north edge and 2.206 um on the east edge
    * - partitions
-     - two rows of four, 107.136 um x 73.98 um each, with 11.904 um channels between them and at the ends
+     - two rows of four, 107.136 um x 73.98 um each, with 11.904 um channels between them and at the west end, and 11.838 um at the east end
    * - north row (``u_part0`` to ``u_part3``, pipeline 0)
      - y = 157.83 to 231.81 um, mirrored about the x axis so that its pins face south
    * - south row (``u_part4`` to ``u_part7``, pipeline 1)
@@ -37,7 +37,7 @@ The abstract (``scc_top.lef``) obstructs the layers M1 to M9 over the whole die 
 Pin map
 -------
 
-Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge. The event, clock, reset, configuration and scan pins are kept together in their groups at a pitch of 0.096 um, so an event port takes 2.6 um of the north edge. The QDR pins are placed one by one from 10% to 90% of the south edge, 1.248 um to 1.296 um apart, in the order of the table. The positions are the pin centers along the edge, read with OpenROAD from the final database of the top in Release 1.2 by ``make integration-figures`` (the same positions as in Release 1.1), which also lists every pin in ``build/integration/pins.tsv``. Pins are placed after global placement, so the floorplan database holds the supply pins only. The written LEF has the same positions.
+Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084 um x 0.024 um on M4 on the west edge. The event, clock, reset, configuration and scan pins are kept together in their groups at a pitch of 0.096 um, so an event port takes 2.6 um of the north edge. The QDR pins are placed one by one from 10% to 90% of the south edge, 1.248 um to 1.296 um apart, in the order of the table. The positions are the pin centers along the edge, read with OpenROAD from the final database of the top by ``make integration-figures``, which also lists every pin in ``build/integration/pins.tsv``. Pins are placed after global placement, so the floorplan database holds the supply pins only. The written LEF has the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Signal pins are 0.024 um x 0.084 um on M5 on the north and south edges and 0.084
    * - north
      - ``ev1_valid``, ``ev1_length[13:0]``, ``ev1_index[10:0]``, ``ev1_color[1:0]``, in the same order
      - M5
-     - x = 358.572 to 361.164 um
+     - x = 361.260 to 363.852 um
    * - south, west to east
      - ``qdr_rd_data[0]``, ``qdr_wr_data[0]``, ``qdr_rd_data[1]``, ``qdr_wr_data[1]`` and so on to bit 71
      - M5
@@ -153,7 +153,7 @@ A budget counts from the mean clock arrival at the block's registers. The constr
 
 The event and QDR inputs go straight to their pin registers, and each output comes straight from a register, so the chip can time these ports against the Liberty views alone. The QDR budget is the tight one, because the controller and its PHY sit at the die edge. The chip's part of each QDR path, from its register to the pin or from the pin to its register, must fit in 720 ps at the slow corner.
 
-With minimum delays of 0, Release 1.2 misses hold at the fast corner by up to 19.9 ps on 31 QDR read data inputs (the worst ``qdr_rd_data[141]``), in both modes. Their registers are clocked up to 90 ps after the mean of the top's registers at the fast corner (see the table under `Clocks`_), while the budget counts from the mean. Release 1.1 missed by 1.6 ps on six of them.
+With minimum delays of 0, every input meets hold at the fast corner in both modes. Sign-off reads the least hold slack at FF as +16.2 ps on ``qdr_rd_data_valid``, +19.1 ps on the QDR read data (``qdr_rd_data[58]``) and +11.7 ps on the event inputs (``ev1_index[9]``). Flat timing across both levels reads the same event input at +5.8 ps in the functional mode and +4.1 ps in the shift mode. The QDR input registers are clocked at most 9.1 ps after the mean of the top's registers at the fast corner (see the table under `Clocks`_), and the budget counts from the mean.
 
 Clocks
 ------
@@ -162,49 +162,49 @@ Clocks
 
 The chip's tree must therefore aim each block's clock pin at the chip's mean register latency less the block's mean register latency. The block does the same with its partitions: their pins are delayed until the pin latency plus the partition's mean meets the top's mean. The views folder holds the block's mean for each clock and corner (``scc_top_<corner>.latency``).
 
-.. list-table:: Clock latency from the block's clock pin, midway between early and late, run "Release 1.2"
+.. list-table:: Clock latency from the block's clock pin, midway between early and late
    :header-rows: 1
 
    * - clock and registers
      - slow
      - typical
      - fast
-   * - ``core_clk``, mean of the top's registers (5,473)
-     - 446.2 ps
-     - 338.5 ps
-     - 278.8 ps
+   * - ``core_clk``, mean of the top's registers (5,474)
+     - 482.5 ps
+     - 363.5 ps
+     - 297.3 ps
    * - ``core_clk``, event port registers (56)
-     - 413.5 to 576.4 ps, mean 458.3 ps
-     - 315.1 to 451.1 ps, mean 352.9 ps
-     - 260.7 to 381.0 ps, mean 294.3 ps
+     - 469.0 to 494.8 ps, mean 486.9 ps
+     - 353.7 to 373.3 ps, mean 367.7 ps
+     - 288.7 to 305.9 ps, mean 301.3 ps
    * - ``core_clk``, QDR input registers (145)
-     - 451.7 to 581.9 ps, mean 508.7 ps
-     - 344.3 to 445.4 ps, mean 388.3 ps
-     - 284.3 to 368.9 ps, mean 321.0 ps
+     - 443.6 to 484.3 ps, mean 462.8 ps
+     - 338.8 to 370.3 ps, mean 353.5 ps
+     - 279.0 to 306.4 ps, mean 292.0 ps
    * - ``core_clk``, QDR output registers (170)
-     - 451.7 to 581.9 ps, mean 504.2 ps
-     - 344.3 to 445.5 ps, mean 384.8 ps
-     - 284.2 to 369.0 ps, mean 318.1 ps
+     - 443.2 to 484.3 ps, mean 465.7 ps
+     - 338.6 to 370.3 ps, mean 355.7 ps
+     - 278.8 to 306.4 ps, mean 293.8 ps
    * - ``core_clk``, partition clock pins (8)
-     - 307.4 to 327.3 ps, mean 318.5 ps
-     - 233.1 to 251.2 ps, mean 241.7 ps
-     - 191.0 to 208.0 ps, mean 198.3 ps
-   * - ``mgmt_clk``, mean of all its registers (108)
-     - 257.3 ps
-     - 194.3 ps
-     - 159.0 ps
+     - 340.4 to 370.9 ps, mean 356.1 ps
+     - 259.4 to 280.7 ps, mean 269.7 ps
+     - 213.0 to 229.6 ps, mean 220.9 ps
+   * - ``mgmt_clk``, mean of the top's registers (116)
+     - 302.1 ps
+     - 232.5 ps
+     - 193.3 ps
    * - ``mgmt_clk``, registers behind the configuration inputs (73)
-     - 249.6 to 265.3 ps
-     - 188.2 to 199.1 ps
-     - 153.7 to 161.9 ps
+     - 282.4 to 351.7 ps
+     - 215.5 to 278.1 ps
+     - 177.1 to 236.4 ps
    * - ``mgmt_clk``, registers behind the configuration outputs (35)
-     - 249.9 to 265.3 ps
-     - 188.4 to 199.1 ps
-     - 153.9 to 161.9 ps
+     - 282.4 to 351.7 ps
+     - 215.5 to 278.1 ps
+     - 177.1 to 236.4 ps
 
-The figures leave out the driving cell of the clock pin, as the views do, and the means are those of the views' latency files. With the ``BUFx2_ASAP7_75t_R`` of the constraints, sign-off puts the ``core_clk`` mean at the slow corner at 470.6 ps. The partitions' own mean register latency is 128.0 ps at the slow corner (98.1 ps typical, 82.0 ps fast), so their registers are clocked close to the top's mean.
+The figures leave out the driving cell of the clock pin, as the views do, and the means are those of the views' latency files. With the ``BUFx2_ASAP7_75t_R`` of the constraints, sign-off puts the ``core_clk`` mean at the slow corner at 496.8 ps. The partitions' own mean register latency is 101.8 ps at the slow corner (78.1 ps typical, 65.4 ps fast), so at the slow corner their registers are clocked 9.8 to 40.3 ps ahead of the top's mean, 24.6 ps on average.
 
-The event port registers are clocked up to about 130 ps behind the mean (576.4 ps against 446.2 ps at the slow corner), and the QDR registers up to about 136 ps. Sign-off allows port registers 55.6 ps, so it counts a miss of the ``core_clk`` port skew at every corner: 135.8 ps at the slow corner with 134 of the 372 port registers over, 112.6 ps at the typical and 102.3 ps at the fast corner. Release 1.1 missed by 77.9 ps. The late registers hang behind chains of clock wire buffers at the far ends of the north and south strips, which became slower when the clock trees were taken to LVT cells only (see the run record "Release 1.2").
+The port registers are clocked close to the mean. At the slow corner the event port registers lie between 13.5 ps ahead of the top's mean and 12.3 ps after it, and the QDR registers between 39.3 ps ahead and 1.8 ps after. The south and north strips are fed by columns of clock buffers of their own (Implementation flow chapter, section Clock tree). Sign-off, which counts the driving cell, reads the ``core_clk`` port skew as 39.3 ps at the slow corner (``u_writeback/u_qdr/qdr_wr_data[16]``), 24.9 ps at the typical and 18.5 ps at the fast corner, against 55.6 ps, with none of the 371 port registers over. The ``mgmt_clk`` port skew is 142.2 ps at the slow corner against 200 ps, on ``mgmt_rst_q_n``, the register behind the ``mgmt_rst_n`` synchronizer.
 
 Resets
 ------
@@ -290,25 +290,25 @@ The chip feeds each block at bumps on its M9 straps. Sign-off of the block takes
 
 The static IR-drop limit of the block is 2.5% per rail, measured from the bumps. Because a partition's grid hangs from the top's, the two drops add, and the limit is shared out as 0.5% within the partition and 2.0% within the top. Drop between the chip's supply and the bumps is outside this limit and must be budgeted by the chip.
 
-.. list-table:: Worst static IR drop, run "Release 1.2"
+.. list-table:: Worst static IR drop
    :header-rows: 1
 
    * - level
      - VDD
      - VSS
    * - partition (limit 0.5%)
-     - 0.21% (1.47 mV)
-     - 0.22% (1.51 mV)
+     - 0.24% (1.69 mV)
+     - 0.28% (1.94 mV)
    * - top (limit 2.0%)
      - 1.68% (11.8 mV)
      - 1.50% (10.5 mV)
 
-The block drew 153.7 mW in the same run from the activity of the testbench's sustained workload. Sign-off counts each partition with the 18.05 mW of its own run, so the eight partitions account for 144.4 mW, and the 72 register files in them for 108 mW at the specification's 1.5 mW each.
+The block draws 153.7 mW from the activity of the testbench's sustained workload. Sign-off counts each partition with the 18.03 mW of its own sign-off, so the eight partitions account for 144.3 mW, and the 72 register files in them for 108 mW at the specification's 1.5 mW each.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is its threshold ECO's (``build/scc_top/results/asap7/scc_top/eco_vt``). ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. In Release 1.2 both levels took 763 s on four threads.
+``make views`` writes the hand-off views of both levels from their final databases into ``build/views/<level>/``, which is not committed. The partition's final database is its ECO's (``build/scc_partition/results/asap7/scc_partition/eco``), and the top's is its threshold ECO's (``build/scc_top/results/asap7/scc_top/eco_vt``). ``VIEWS_OUT`` names another output folder and ``VIEWS_TOP_WORK`` another work folder of the top. ``VIEWS_CPU_LIST`` and ``VIEWS_NUM_CORES`` set the CPUs and threads. Both levels take about 11 minutes on four threads (647 s in release 1.9).
 
 .. list-table::
    :header-rows: 1
@@ -332,41 +332,17 @@ Views
 
 Each corner is written in a separate OpenROAD session, because with several corners loaded each timing model gets the slow corner's clock-to-output. The session reads the level's constraints without ``set_driving_cell``, which ``write_timing_model`` would count into every arc, extracts the database, propagates the clocks with their source latency at 0, and writes the SPEF, the mean latencies and the timing model. The slow session also writes the LEF. The top's sessions read the partition through the partition views written in the same run, so both levels rest on one partition database.
 
-The fast view is the one to time hold with, at FF. Sign-off also times hold at SS, and reads the slow view there, whose register-to-output arcs keep the late arrival, so hold at SS across a partition's outputs is optimistic in the check that reads the views and rests on flat timing across both levels (``make measure-flat``). The integrating level should time hold at FF with the fast view, setup at SS with the slow view and at TT with the typical view, and hold at SS or TT across the partition outputs only flat. The input hold constraints are valid in every view. ``write_timing_model`` builds each register-to-output arc from the late arrival at the output, that is the longest path from any register with the late derate, and a hold check needs the shortest path with the early derate. Liberty has one table per arc, so the fast session finds the late and the early arrival at every output for each clock edge and output edge before it writes the model, and lowers the arc's ``cell_rise`` and ``cell_fall`` tables by their difference. At the load of the level's constraints the fast arc then gives the early arrival; its change with load and its transition tables stay as written. On release 1.5's databases the difference was 22.3 to 32.2 ps on the partition's outputs and 30.5 to 67.5 ps on the top's. The input hold constraints are left as written, since their values already take the late clock and the early data. The slow and typical views keep their output arcs as written. Every view carries the constraints' derates in its arcs, and the integrating level's own derate comes on top; that is pessimistic by one derate for setup in the slow view and for hold in the fast view.
+The fast view is the one to time hold with, at FF. Sign-off also times hold at SS, and reads the slow view there, whose register-to-output arcs keep the late arrival, so hold at SS across a partition's outputs is optimistic in the check that reads the views and rests on flat timing across both levels (``make measure-flat``). The integrating level should time hold at FF with the fast view, setup at SS with the slow view and at TT with the typical view, and hold at SS or TT across the partition outputs only flat. The input hold constraints are valid in every view. ``write_timing_model`` builds each register-to-output arc from the late arrival at the output, that is the longest path from any register with the late derate, and a hold check needs the shortest path with the early derate. Liberty has one table per arc, so the fast session finds the late and the early arrival at every output for each clock edge and output edge before it writes the model, and lowers the arc's ``cell_rise`` and ``cell_fall`` tables by their difference. At the load of the level's constraints the fast arc then gives the early arrival; its change with load and its transition tables stay as written. The fast sessions lowered the partition's 352 clocked output tables by 19.2 to 29.3 ps and the top's 414 by 34.4 to 70.0 ps. The input hold constraints are left as written, since their values already take the late clock and the early data. The slow and typical views keep their output arcs as written. Every view carries the constraints' derates in its arcs, and the integrating level's own derate comes on top; that is pessimistic by one derate for setup in the slow view and for hold in the fast view.
 
-The partition's views hold each data input to a transition of 80 ps (``max_transition``, ``PARTITION_INPUT_TRANSITION_PS``), and take its setup constraints at that transition. The views are written from constraints without a driving cell, so ``write_timing_model`` takes every input constraint at a transition of 0 and writes it as one value. The top then drove the broadcast command inputs of all eight partitions from one buffer each: on the top rebuild of 2026-12-23, 289 of the 408 partition data inputs read more than 40 ps of transition at SS, the worst about 1 ns, and no check saw it, while flat timing read -11.4 ps of setup behind one of them (run record "Top with the hold view and its own layer table"). Each session therefore writes the model a second time with every data input at 80 ps and puts that model's setup constraints into the view, with the limit on each data input, which the integrating level repairs to and signs off against. A slower edge only lengthens the partition's input paths, so the setup constraint at the limit holds for any transition within it, and the hold constraints stay at the fastest edge. On release 1.5's partition the setup constraints rose by 9 to 26 ps. The top's own views carry no such limit.
+The partition's views hold each data input to a transition of 80 ps (``max_transition``, ``PARTITION_INPUT_TRANSITION_PS``), and take its setup constraints at that transition. The views are written from constraints without a driving cell, so ``write_timing_model`` takes every input constraint at a transition of 0 and writes it as one value. The top drives inputs such as the broadcast command of all eight partitions from shared buffers, so the transition at a partition input can be far above 0, and nothing else would check it. Each session therefore writes the model a second time with every data input at 80 ps and puts that model's setup constraints into the view, with the limit on each data input, which the integrating level repairs to and signs off against. A slower edge only lengthens the partition's input paths, so the setup constraint at the limit holds for any transition within it, and the hold constraints stay at the fastest edge. The 102 setup constraints of the partition's 53 data inputs rose by 16.5 to 26.0 ps at the slow corner, 12.6 to 23.3 ps at the typical and 9.4 to 18.6 ps at the fast corner. The top's own views carry no such limit.
 
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``), so the three SPEF files carry the same extraction under their corner's name and differ only in their header. They match the flow's own ``6_final.spef`` line for line.
 
-The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read on the level's final database with its SPEF, and at the top with the partition views, they give the partition's sign-off figures again. At the top, setup agrees with sign-off and hold differs by a few picoseconds.
-
-.. list-table:: ``report_worst_slack`` over the three corners, read back from the views of Release 1.2
-   :header-rows: 1
-
-   * - level and mode
-     - setup
-     - hold
-     - sign-off figure
-   * - partition, func
-     - +137.97 ps
-     - +17.45 ps
-     - +138.4 ps and +17.5 ps
-   * - partition, shift
-     - +9,026.97 ps
-     - +17.45 ps
-     - shift mode passed
-   * - top, func
-     - +7.34 ps
-     - −20.91 ps
-     - +7.3 ps and −19.9 ps
-   * - top, shift
-     - +736.62 ps
-     - −13.09 ps
-     - +736.6 ps and −19.9 ps
+The SDC files are written from a session that holds the extractions of all three corners, with the clock tree marked as built, so that each port delay names the register nearest the mean clock arrival at every corner. The clocks are written as propagated, and the reference pins are the block's internal clock pins. Read back on the final databases of release 1.2 with their SPEF, and at the top with the partition views, these SDC files gave the sign-off setup slack of both levels again within 0.5 ps, and the hold slack within about 1 ps in the functional mode. The views of release 1.9 have not been read back in this way.
 
 The chip times each block with ``scc_top_<corner>.lib``, from the block's clock pins as described under `Clocks`_. For a flat run, ``scc_top.v`` and ``scc_partition.v`` are linked together, ``scc_top_<corner>.spef`` is read for the block and ``scc_partition_<corner>.spef`` once for each partition with ``-path u_part0`` to ``-path u_part7``. The partition's views are needed for the block's own sessions and for that flat run, and not for the chip's placement.
 
-The views of Release 1.2 carry that run's open items. Hold at the fast corner misses by 19.9 ps on 31 QDR read data inputs (see `Port timing budgets`_), and the project's flat-timing measurement gave −21.4 ps in the functional mode and −12.0 ps in the shift mode at the fast corner. Those two figures were not flat: the measurement read the partition's Liberty views, so every partition linked as one cell and its SPEF went unread. Since release 1.5 it links the netlists and stops on a driver without parasitics; on release 1.5's views, flat timing misses hold at the fast corner by 6.9 ps on ``u_part7/u_init/init_done`` to ``u_writeback/part_ready[7]`` in both modes. The ``core_clk`` port skew is 135.8 ps at the slow corner against 55.6 ps (see `Clocks`_). Routing, the trace of the GDS and the DRC deck (on 250 of the die's 1,250 windows) find nothing, and clock slew passes at every corner.
+Release 1.9 leaves no item of sign-off open. Flat timing across both levels (``make measure-flat``) reads setup +40.8 ps at the slow corner and hold +5.8 ps at the fast corner in the functional mode, and hold +4.1 ps at the fast corner in the shift mode, both hold figures on the event input ``ev1_index[9]``. Sign-off of the top finds no routing violation, short or open, the GDS matches the database, LVS and the DRC deck pass, and clock slew is 29.3 ps at the typical corner against 60 ps.
 
 Estimates
 ---------

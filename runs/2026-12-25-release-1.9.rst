@@ -123,4 +123,27 @@ The scan shift read 0 of 256 bits wrong on every chain of both levels (the parti
 Not checked
 -----------
 
-The hold slack on the QDR read-data inputs at FF (+19.1 ps in release 1.8) was not read in this run. The open weaknesses of release 1.8 stand unchanged: the thin hold at the top at FF, the partition's largest RC error 0.31 points inside its limit, the top's launch clock read 35.8 ps late by the estimate, and the top's seven surviving mutants.
+The open weaknesses of release 1.8 stand unchanged: the thin hold at the top at FF, the partition's largest RC error 0.31 points inside its limit, the top's launch clock read 35.8 ps late by the estimate, and the top's seven surviving mutants.
+
+Figures read afterwards for the Integration chapter
+---------------------------------------------------
+
+After the run, its databases were read without changing them, for the figures that the Integration chapter gives chip integration. The least hold slack of the port inputs at FF comes from the top's sign-off timing (``timing/func/FF/sta.tsv``, and the same in shift mode):
+
+.. code-block:: text
+
+   slack  min  hold  0  0.016182  u_writeback/u_qdr/beat_valid$_DFF_P_/D      qdr_rd_data_valid
+   slack  min  hold  0  0.019050  u_writeback/u_qdr/beat_data[58]$_DFF_P_/D   qdr_rd_data[58]
+   slack  min  hold  0  0.011702  u_ingress/port_index[20]$_DFF_P_/D          ev1_index[9]
+
+``make integration-figures`` on the top's ``eco_vt/6_final.odb`` (66 s) gave the pin map and the clock latency by register group. The event and QDR port registers lie between 39.3 ps ahead of the mean of the top's registers and 12.3 ps after it at the slow corner:
+
+.. code-block:: text
+
+   core_clk  top registers         5474  371.2 to 536.2, mean 482.5  280.4 to 402.4, mean 363.5  230.0 to 327.8, mean 297.3
+   core_clk  event port registers    56  469.0 to 494.8, mean 486.9  353.7 to 373.3, mean 367.7  288.7 to 305.9, mean 301.3
+   core_clk  QDR input registers    145  443.6 to 484.3, mean 462.8  338.8 to 370.3, mean 353.5  279.0 to 306.4, mean 292.0
+   core_clk  QDR output registers   170  443.2 to 484.3, mean 465.7  338.6 to 370.3, mean 355.7  278.8 to 306.4, mean 293.8
+   core_clk  partition clock pins     8  340.4 to 370.9, mean 356.1  259.4 to 280.7, mean 269.7  213.0 to 229.6, mean 220.9
+
+``make top-check`` on the same database read the die (492.36 um x 246.18 um), the six channels between partitions (11.904 um each) and 450 ports on their edges, and passed. The views' logs give the partition's mean register latency (101.8, 78.1 and 65.4 ps at the slow, typical and fast corner) and the fast view's lowered output tables (partition 19.2 to 29.3 ps, top 34.4 to 70.0 ps). The views' SPEF files equal the flow's ``6_final.spef`` of each level but for the header's date. The views' SDC files were not read back against sign-off.

@@ -15,7 +15,7 @@ The routed top of release 1.9: eight partitions in two rows of four, the spine b
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | core_clk setup at SS with OCV | 1.111 ns, WNS ≥ 0 | partition +164.1 ps, top +37.7 ps (sign-off); the threshold ECO swapped no cell | [release 1.9](runs/2026-12-25-release-1.9.rst) |
-| hold at SS and FF | ≥ 0 | partition +11.8 ps at FF; top +8.3 ps at FF (scan-in of the pending list), +33.1 ps at SS, QDR read-data inputs +19.1 ps at FF (sign-off, release 1.8, not read in release 1.9); flat timing of both levels +5.8 ps at FF and +32.5 ps at SS in the functional mode, +4.1 ps at FF in shift mode | [release 1.9](runs/2026-12-25-release-1.9.rst) |
+| hold at SS and FF | ≥ 0 | partition +11.8 ps at FF; top +8.3 ps at FF (scan-in of the pending list), +33.1 ps at SS, QDR read inputs +16.2 ps at FF (`qdr_rd_data_valid`; read data +19.1 ps); flat timing of both levels +5.8 ps at FF and +32.5 ps at SS in the functional mode, +4.1 ps at FF in shift mode | [release 1.9](runs/2026-12-25-release-1.9.rst) |
 | mgmt_clk | 4.0 ns | no setup or hold miss at the top (sign-off) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
 | throughput | ≥ 1.74 events/ns | 1.7439 (sign-off bench figure) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
 | event port to counter write | ≤ 9 cycles | 8 cycles, 9 contended (`make measure-latency`, RTL simulation) | [release 1.9](runs/2026-12-25-release-1.9.rst) |
@@ -144,7 +144,6 @@ Open weaknesses:
 - The partition's largest RC error is 9.69% against the limit of 10%, and the top's launch clock is still read 35.8 ps late on average by the global-route estimate.
 - The top's table is fitted on release 1.7's top and was not refitted on the current top, whose layout it changed.
 - Every flow stage other than the two ECOs reads its constraints before its parasitics, so the register against which the port budgets are taken is chosen after the clock tree without wire parasitics and kept by each later stage. On release 1.7's routed top it lay 9 ps later at FF than sign-off's (Implementation flow chapter, Limits of version one); it was not measured on release 1.8.
-- The Integration chapter's clock-latency table and the port-skew paragraph under it give the figures of release 1.2, when `core_clk` port skew still failed; they have not been brought up to date, and the partitions' mean register latency is now lower (137.9 ps at SS in release 1.8, `make measure-clock-skew`).
 - The top's mutants check passes with seven survivors (three of its full draw in the flush scheduler of `u_part2`, `u_part5` and `u_part6`, four of its control draw in `u_writeback.credit`, the skid hold of `u_part1` and the scheduler's `swap` and `nom_drop` selects); none has a better test yet (listed in the release 1.8 run record).
 - The layer RC table lowers the resistance of M2 to M5 below the kit's values, so the kit setup does not only tighten what the kit gives. A table with the kit as a floor misses the correlation at both levels (Implementation flow chapter, Layer RC table).
 - The partition's five full runs repeat one result (placement and clock tree are the same files), so the margin table gives no spread at that level.
