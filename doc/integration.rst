@@ -160,7 +160,7 @@ Clocks
 
 ``core_clk`` (900 MHz) and ``mgmt_clk`` (250 MHz) are asynchronous to each other, and the block's only crossing between them is the configuration handshake. Each is distributed inside the block by its own tree of LVT buffers and inverters, and inside each partition by the partition's tree. The timing views carry the whole insertion delay from the block's clock pin in their arcs, because they were written with the source latency set to 0.
 
-The chip's tree must therefore aim each block's clock pin at the chip's mean register latency less the block's mean register latency. The block does the same with its partitions: their pins are delayed until the pin latency plus the partition's mean meets the top's mean. The views folder holds the block's mean for each clock and corner (``scc_top_<corner>.latency``).
+The chip's tree must therefore aim each block's clock pin at the chip's mean register latency less the block's mean register latency. The block does the same with its partitions: after the tree is built, each partition's clock pin is delayed until the pin latency plus the partition's mean comes within 10 ps of the top's mean at the slow corner, on the placement estimate of the clock-tree stage. The views folder holds the block's mean for each clock and corner (``scc_top_<corner>.latency``).
 
 .. list-table:: Clock latency from the block's clock pin, midway between early and late
    :header-rows: 1
